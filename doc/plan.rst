@@ -1,0 +1,589 @@
+==========================
+Uakari-RPN block plan
+==========================
+
+Uakari-RPN is the up-channel region-proposal correlation head of the camera
+tracking SoC. For each tracked target it turns a 6x6x64 INT8 template patch
+and a streamed weight set into 30 kernels of 4x4x64, keeps them in an on-chip
+kernel store, and correlates them over a 22x22x64 INT8 search patch. The
+results leave as 16-bit scores and box offsets. One head serves up to 12
+targets in each 60 fps frame.
+
+The block is flat (one sign-off level, ``uakari_rpn``) in ASAP7 at 1.125 GHz,
+with 14 SRAM macros and about 50,000 standard cells. This document is the
+specification. Ports, registers and stream formats are in the interface
+document (doc/interface.rst). The findings of the plan review are in
+doc/design_review.rst.
+
+Function
+========
+
+Kernel generation
+-----------------
+
+The template ``T[c][r][q]`` has 64 channels ``c`` of 6 rows ``r`` by 6
+columns ``q``. The weight set ``W[o][c][dy][dx]`` has one 3x3x64 filter for
+each of the ``64K`` output channels ``o``, where ``K = 6A`` is the number of
+kernels and ``A`` is the number of anchors (1 to 5). Kernel generation is a
+valid 3x3 convolution:
+
+.. code-block:: text
+
+   acc[o][y][x] = sum over c, dy, dx of T[c][y+dy][x+dx] * W[o][c][dy][dx]
+                  (y, x in 0..3; signed 8-bit products; 32-bit sum)
+   KER[k][t][j] = rq8(acc[64k + j][y][x])   with t = 4y + x
+
+so kernel ``k`` holds 16 taps ``t`` of 64 channels ``j``.
+
+Correlation
+-----------
+
+The search patch ``S[r][q][j]`` has 22 rows, 22 columns and 64 channels.
+Each kernel is correlated over it without padding:
+
+.. code-block:: text
+
+   cor[k][y][x] = sum over ty, tx, j of KER[k][4ty+tx][j] * S[y+ty][x+tx][j]
+                  (y, x in 0..18; 32-bit sum)
+   RES[k][y][x] = rq16(cor[k][y][x])
+
+Kernels ``6a`` and ``6a+1`` of anchor ``a`` give the two classification
+scores, and kernels ``6a+2`` to ``6a+5`` the box offsets (dx, dy, dw, dh).
+
+Requantizers
+------------
+
+Both requantizers scale a 32-bit sum by a 16-bit unsigned multiplier ``M``
+and a right shift ``16 + S``, round half up, and saturate:
+
+.. code-block:: text
+
+   rq(v, M, S, lo, hi) = clamp((v * M + 2^(15+S)) >> (16+S), lo, hi)
+   rq8(v)  = rq(v, KG_MULT, KG_SHIFT, -128, 127)
+   rq16(v) = rq(v, CLS_MULT, CLS_SHIFT, -32768, 32767)  for kernels 6a, 6a+1
+             rq(v, BOX_MULT, BOX_SHIFT, -32768, 32767)  for the other four
+
+The product ``v * M`` is a 48-bit signed value, ``>>`` is an arithmetic
+shift, and ``S`` is 0 to 15. The reference model in model/rpn_model.py
+implements exactly this arithmetic and is the reference for every result in
+the testbench.
+
+Throughput
+==========
+
+We count one cycle for each step of the innermost loop of each array.
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - work per target
+     - MACs per cycle
+     - cycles (N = 2)
+   * - kernel generation
+     - 1,920 output channels x 16 positions x 576 taps
+     - 16 N
+     - 552,960
+   * - correlation
+     - 30 kernels x 361 positions x 1,024 taps
+     - 16
+     - 693,120
+
+A target takes 1,246,080 cycles plus the hand-over between phases. Twelve
+targets in 16.67 ms at 1.125 GHz allow 1,562,500 cycles a target, so we have
+20% in hand. ``N`` is the number of output channels generated in parallel
+(top parameter ``KG_CHANNELS``). N = 1 needs 1,799,040 cycles and misses the
+frame budget, so only 2 and 3 are usable. N is chosen at the first synthesis
+as the value whose logic cell count comes nearest 50,000 (see the run records
+in runs/).
+
+The two arrays never work on the same target at once, because the kernel
+store holds one target's kernels. Kernel generation of target ``i+1`` starts
+when correlation of target ``i`` has read its last kernel word. The template
+of the next target is loaded during correlation, and the first five search
+rows during kernel generation, so neither load adds to the target time.
+
+The testbench measures the time from the first template beat accepted to the
+last result beat accepted for one full-size target and prints it as
+``FIGURE target_cycles``. The specification's bound is 1,562,500.
+
+Units
+=====
+
+Every unit is one file under rtl/. SRAMs, clock gates, clock muxes and reset
+synchronizers are used only through their wrappers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - function
+   * - uakari_rpn
+     - top, unit instances and clock group assignment
+   * - rpn_csr
+     - AXI4-Lite slave, register file, interrupt, on reg_clk
+   * - rpn_sequencer
+     - target list walk, phase control, start and done hand-over with rpn_csr
+   * - rpn_dma_in
+     - DMA stream intake, template writes, weight FIFO (N bytes a cycle out)
+   * - rpn_template_store
+     - two template macros, prefetch register, 6x6 window register
+   * - rpn_kg_array, rpn_kg_mac
+     - 16 x N MACs: 8x8 signed multiply, product register, one-cycle 32-bit accumulate, holding registers
+   * - rpn_kg_requant
+     - 32-bit to INT8 requantizer and kernel-store read-modify-write
+   * - rpn_kernel_store
+     - eight banks, write port from kernel generation, 128-bit read port to correlation
+   * - rpn_search_in, rpn_line_buffer
+     - search stream intake and the five-row line buffer
+   * - rpn_corr_array
+     - 16 MACs, pipelined adder tree, one-cycle 32-bit accumulate
+   * - rpn_out_requant, rpn_result_out
+     - 32-bit to INT16 requantizer, result FIFO and 64-bit result stream
+   * - rpn_mbist, rpn_mbist_collar
+     - March C- controller, one collar in front of each macro
+   * - rpn_clock_ctrl
+     - group clock muxes, register-clock gate and phase, unit clock gates
+   * - rpn_reset_sync
+     - reset synchronizer with test bypass
+   * - rpn_clock_gate, rpn_clock_mux
+     - wrappers of the kit's ICG and of a kit mux gate
+   * - rpn_sram_64x256, rpn_sram_256x128, rpn_sram_256x64
+     - wrappers of fakeram7_64x256, fakeram_256x128 and fakeram_256x64
+
+Memories
+========
+
+All macros are single-port, with one-cycle registered reads and no write
+mask. A write replaces the whole word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - macro
+     - count
+     - contents
+   * - template
+     - fakeram7_64x256
+     - 2
+     - word ``c`` holds channel ``c``. Macro 0 holds rows 0 to 2 (18 bytes,
+       byte ``6r+q`` at bits ``8(6r+q)+7:8(6r+q)``), macro 1 rows 3 to 5 in the
+       same way. Bits 255:144 are written as zero
+   * - kernel store
+     - fakeram_256x128
+     - 8
+     - word ``w = 64k + 4t + g`` holds channels ``16g`` to ``16g+15`` of tap
+       ``t`` of kernel ``k``, channel ``16g+i`` in byte ``i``. Bank ``w >> 8``,
+       address ``w & 255``. 1,920 words of 2,048
+   * - line buffer
+     - fakeram_256x64
+     - 4
+     - five row slots of 22 pixels. Row ``r`` uses slot ``r mod 5``. Channel
+       group ``g`` of pixel ``q`` in slot ``s`` lies in pair ``g mod 2``
+       (macros 0 and 1, or 2 and 3) at address ``44s + 2q + (g >> 1)``, bytes
+       0 to 7 of the group in the pair's first macro and 8 to 15 in the second
+
+Kernel generation produces N channels of all 16 taps at a time, so it fills
+kernel-store words by read-modify-write. The store is otherwise idle during
+kernel generation. A group of N channels needs 16 read-modify-writes, or 32
+when it straddles two channel groups (N = 3).
+
+Kernel generation
+=================
+
+Loop order
+----------
+
+The N output channels ``pN`` to ``pN+N-1`` form group ``p``. There are
+``P = 64K/N`` groups. Kernel generation walks
+
+.. code-block:: text
+
+   for p = P-1 down to 0          (group, descending)
+     for c = 0 to 63              (input channel)
+       for s = 0 to 8             (tap step)
+         all 16 x N MACs: acc[n][y][x] += win[y][x] * w[n]
+
+one tap step a cycle, so a group takes 576 cycles. The tap steps follow a
+serpentine through the 3x3 taps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step s
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+   * - (dy, dx)
+     - (0,0)
+     - (0,1)
+     - (0,2)
+     - (1,2)
+     - (1,1)
+     - (1,0)
+     - (2,0)
+     - (2,1)
+     - (2,2)
+
+The window register holds the 36 bytes of one channel and moves by one cell
+each step (left, left, up, right, right, up, left, left), so the MAC at
+position (y, x) always reads window cell (y, x), which holds
+``T[c][y+dy][x+dx]``. Each window byte fans out to N MACs and each weight
+byte to 16. The prefetch register reads both template macros at address
+``c+1`` during channel ``c``, so the window reloads in the cycle after step 8
+without a bubble.
+
+Weight stream order
+-------------------
+
+The weights arrive in the order the array consumes them:
+
+.. code-block:: text
+
+   for p = P-1 down to 0, for c = 0 to 63, for s = 0 to 8, for n = 0 to N-1:
+       byte W[pN + n][c][dy(s)][dx(s)]
+
+packed 16 bytes to a beat, first byte in ``dma_tdata[7:0]``. The order
+depends on N, which the CONFIG register reports. At N = 3 a step's three
+bytes can straddle two beats.
+
+Accumulate and hand-over
+------------------------
+
+Each MAC registers its 16-bit product and adds it to a 32-bit accumulator in
+one cycle. No carry-save or split accumulator is used, and an assertion in
+rpn_kg_mac checks that the accumulator changes by exactly the registered
+product in the cycle after it is presented. After step 8 of channel 63 the 16
+N sums are copied into holding registers and the accumulators restart with
+the next group in the following cycle.
+
+rpn_kg_requant takes the holding registers one channel at a time, requantizes
+the 16 taps and updates the kernel-store words by read-modify-write, taps in
+descending order (15 down to 0). The final group is channels 0 to N-1 of
+kernel 0, so the last word written is word 0, ``(k, t, g) = (0, 0, 0)``,
+which is the first word that correlation reads.
+
+Correlation
+===========
+
+Correlation walks
+
+.. code-block:: text
+
+   for y = 0 to 18                (output row)
+     for k = 0 to K-1             (kernel)
+       for x = 0 to 18            (output column)
+         for t = 0 to 15          (tap, ty = t >> 2, tx = t & 3)
+           for g = 0 to 3         (channel group)
+             sum of 16 products KER[k][t][16g+i] * S[y+ty][x+tx][16g+i]
+
+one kernel word and one line-buffer word of 16 bytes a cycle. The 16
+products are added by a pipelined adder tree whose output is accumulated in
+one cycle into a 32-bit sum, so one result is complete every 64 cycles. The
+line buffer's reads alternate between its two macro pairs every cycle
+(``g`` even, then odd), so each pair is free every other cycle for writes.
+
+The kernel side of the pipeline starts without waiting for search data. The
+latency from the kernel-store write of word 0 to the cycle in which the
+kernel operand register holds it is at most 8 cycles. An assertion in
+rpn_corr_array checks it, and each bench run that finishes kernel generation
+passes through it.
+
+Correlation stalls when the search row it needs has not arrived or when the
+result FIFO is full. Output row ``y`` needs rows ``y`` to ``y+3``. Row
+``r`` may be written into its slot once output row ``r-4`` has started, so
+row ``y+4`` loads while rows ``y`` to ``y+3`` are read.
+
+Sequencer
+=========
+
+A start from the register port (CTRL.START) copies the target list and the
+configuration registers into the sequencer, which then walks the list. Writes
+to these registers while the list runs affect only the next start. For each
+target ``i`` the sequencer runs
+
+1. template load: 144 beats from the DMA stream into the template store,
+2. kernel generation: the weight packet from the DMA stream,
+3. correlation: the search packet from the search stream, results out,
+
+with these overlaps: the template of target ``i+1`` loads once kernel
+generation of target ``i`` has finished, and the search packet of target
+``i`` is accepted from the end of correlation of target ``i-1``. The DMA
+stream therefore carries template 0, weights 0, template 1, weights 1 and so
+on, and the search stream carries one packet a target.
+
+When the last result beat of a target is accepted, the sequencer raises a
+target-done event, and after the last target a list-done event. Each event is
+held until the register side has taken it.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - use
+   * - clk
+     - port
+     - 0.8889 ns
+     - core logic, streams, macros, reset synchronizers
+   * - reg_clk
+     - clk through the register-clock gate, enabled on alternate cycles
+     - 1.7778 ns
+     - AXI4-Lite, register file, interrupt
+   * - scan_clk0 to scan_clk3
+     - ports
+     - 10 ns, rising at 0, 2.5, 5 and 7.5 ns
+     - the four shift phases, in shift and in capture
+
+The flops are split into four clock groups of equal size. Each group has its
+own clock mux (clk in operation, its scan clock when ``test_mode`` is 1), its
+own tree and four of the 16 scan chains. Group membership is fixed in the top
+by instance. The register-clock gate sits after group 3's mux, so reg_clk
+flops belong to group 3 and shift on scan_clk3. A gate adds about 40 ps,
+where a divider flop and buffer would add about 106 ps against the 420 ps
+limit on reg_clk.
+
+The register-clock enable is a group 3 flop ``P``. Its next value is 1 while
+both resets are asserted, and ``~P`` otherwise. reg_clk therefore runs at the
+full clk rate while both resets are asserted, so that every reg_clk flop
+sees its reset, and at half rate otherwise. Either reset alone leaves the
+phase running. The gate is transparent in test mode. ``reg_clk_phase`` is a
+copy of ``P`` from its own flop, high in the clk cycle that ends in a reg_clk
+rising edge.
+
+Unit clock gates in rpn_clock_ctrl gate the kernel-generation array and the
+correlation array, one gate for each unit and group. Each gate's functional
+enable is the unit's activity ORed with the synchronized core reset, so every
+flop behind a gate sees clock edges while the reset is asserted. Its test
+enable is ``scan_en``.
+
+Transfers between clk and reg_clk are synchronous, because reg_clk is derived
+from clk. Paths from clk to reg_clk have one clk period, and paths from
+reg_clk to clk also have one clk period in the worst alignment. Nothing
+crosses between them without a register on each side.
+
+Resets
+======
+
+There are two reset pins, ``core_rst_n`` for the clk domain and ``reg_rst_n``
+for the reg_clk domain. Each passes through its own rpn_reset_sync on clk,
+two flops deep, on both edges, so the reset asserts and releases only on clk
+edges. The synchronized reset alone clears state and gates the ready outputs.
+Every flop with a reset uses it synchronously, because ASAP7's scan flops
+have no reset pin. In test mode the synchronizers are bypassed by the pins.
+
+A reset pin must be held low for at least 8 clk cycles, with clk running.
+That covers the two synchronizer stages, up to two clk cycles until the next
+reg_clk edge, and the one cycle in which the state clears.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - what it does
+   * - core_rst_n alone
+     - Clears the sequencer, intakes, arrays, FIFOs and the result stream.
+       A running list is abandoned and a start not yet taken by the sequencer
+       is cancelled. ``dma_tready`` and ``srch_tready`` are low from the first
+       cycle of the synchronized reset and stay low until the next start, so
+       beats that the sources still hold are not taken as a new template.
+       Software must reset or flush both stream sources before that start.
+       ``res_tvalid`` falls, and a beat that was offered is withdrawn. The
+       register file keeps its contents, STATUS.BUSY reads 0 and no interrupt
+       is raised. reg_clk keeps running.
+   * - reg_rst_n alone
+     - Clears the register file to its reset values, drops ``irq`` and
+       returns the AXI4-Lite channels to idle. The ready outputs of the
+       register port are low while the synchronized reset is asserted. A
+       request that was accepted and not yet answered is dropped. A running
+       list goes on, and a done event raised during the reset is dropped. A
+       start that the sequencer has not yet taken is cancelled.
+   * - both
+     - Everything above. reg_clk runs at the full clk rate while both are
+       asserted and resumes at half rate, with reg_clk_phase low in the first
+       cycle after release.
+
+Start and done hand-over
+------------------------
+
+A start is a four-phase hand-over. rpn_csr raises ``start_req`` (a reg_clk
+flop) on a write of CTRL.START while idle. The sequencer takes it, copies the
+configuration and raises ``start_ack`` (a clk flop), held while
+``start_req`` is high. rpn_csr drops ``start_req`` when it sees the ack,
+and the sequencer drops the ack when it sees the request fall.
+
+- core reset in any cycle of the hand-over: the sequencer drops the ack and
+  the list, and rpn_csr drops ``start_req`` in its next cycle because it sees
+  the synchronized core reset. The start is lost.
+- register reset before the sequencer took the request: the request is lost.
+  After it took the request: the list runs.
+
+A done event is held in the sequencer (``done_req`` and its kind) until
+rpn_csr raises ``done_ack``. rpn_csr sets the IRQ_STATUS bit in the cycle it
+raises the ack.
+
+- core reset in any cycle: ``done_req`` falls. If rpn_csr had already taken
+  the event, the status bit stands.
+- register reset in any cycle: the sequencer sees the synchronized register
+  reset, drops ``done_req`` and goes on. The event is lost, and the register
+  file is at its reset values anyway.
+
+Modes
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - test_mode
+     - scan_en
+     - mbist_mode
+     - clocks timed
+   * - func
+     - 0
+     - 0
+     - 0
+     - clk, reg_clk
+   * - shift
+     - 1
+     - 1
+     - 0
+     - scan_clk0 to 3 at their phases, clk
+   * - capture
+     - 1
+     - free (4 ns budget)
+     - 0
+     - scan_clk0 to 3 at their phases, clk
+   * - bist
+     - 0
+     - 0
+     - 1
+     - clk, reg_clk
+
+Capture keeps the four phases, one pulse for each group in the order 0, 1, 2,
+3, because one capture edge on every flop would be the current step that the
+phases exist to avoid. Paths between groups are timed with their phase
+offsets.
+
+Scan
+====
+
+Scan is inserted after synthesis by our own script. Flops are mapped to
+DFFHQNx1 and swapped to SDFHx1, and each group's flops are stitched by
+location into four chains, 16 chains in all, with lengths within 2% of each
+other. Chains invert through QN. The reset synchronizers are the only
+non-scan flops. ``scan_out`` is gated by ``test_mode``, so it is low in
+operation. The RTL carries the scan ports, with ``scan_out`` tied low until
+insertion.
+
+Memory BIST
+===========
+
+When ``mbist_mode`` is 1 and the core reset has been released, rpn_mbist
+owns all 14 macros through their collars and runs March C- at 1.125 GHz,
+first with a solid background and then with a checkerboard:
+
+.. code-block:: text
+
+   up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)
+
+where 0 is the background and 1 its inverse. The controller broadcasts the
+address, the operation and the background to every collar. Each collar
+decodes its own word pattern (solid: every bit equals the data bit;
+checkerboard: bit ``b`` of word ``a`` is the data bit XOR ``b mod 2`` XOR
+``a mod 2``), ignores addresses beyond its depth, compares its read data one
+cycle after each read and keeps a sticky fail bit. ``mbist_done`` rises when
+both passes are over, and ``mbist_fail`` is the OR of the 14 fail bits, which
+the MBIST_STATUS register also shows. Both are cleared by the core reset.
+The stream readys are low while ``mbist_mode`` is 1.
+
+Floorplan
+=========
+
+The die is 1.5:1 and sized for 54% utilization at the floorplan, counting the
+synthesized cells and the macros over the core area. The macros take
+17,157 um2.
+
+.. code-block:: text
+
+                north: csr_*, irq, reg_clk_phase (west)   dma_* (east)
+     +-----------------------------------------------------------------+
+     | sequencer,             [TM0][TM1]   DMA intake, weight FIFO      |
+     | BIST controller         kernel-generation array, window register |
+   W | search intake   CSR and clock roots (centre)     out requant,    | E
+     | LB control      correlation array                result stream   |
+     | [LB 2x2] [KS0|KS1][KS2|KS3]  gap  [KS4|KS5][KS6|KS7]              |
+     +-----------------------------------------------------------------+
+                south: clk, resets, scan and BIST pins (at the gap)
+
+- The kernel store and the line buffer sit in one row along the south edge.
+  Kernel-store banks stand in facing pairs (R180 and MX), so both banks' pins
+  open into one channel and the read-data pins sit at the top, next to the
+  correlation array. A gap at the centre carries the clock and test pins
+  north.
+- The template macros are rotated so their pins face south, flush with the
+  north edge, with the kernel-generation array directly below them.
+- Writes from kernel generation to the store are rare (at most 32 words in
+  576 cycles) and are pipelined across the distance.
+- Only back-to-back gaps and the centre gap carry placement blockages. Every
+  macro keeps a halo for taps.
+- rpn_csr and the other reg_clk flops sit beside the clock root, so the
+  register-clock tree is shorter than the group trees.
+
+Signals route on M1 to M7. The grid is M1 and M2 follow-pins with via pillars
+to straps on M8 and M9, and the macros' M4 supply pins are joined from M8
+through M5 to M7 via stacks. Bumps stand on a 50 um grid over the die in a
+VDD and VSS checkerboard, starting 25 um from the lower-left corner.
+
+Clock trees
+===========
+
+The clock enters at the south centre and runs north through the gap to the
+four group muxes at the centre of the logic band. Each group tree is built
+with an M5 wire model, large LVT buffers and a double-spacing rule on the
+trunk. Each macro clock pin (25 fF, as much as 56 scan flops) gets its own
+leaf buffer, placed at the pin before CTS and balanced with the group's other
+leaves. We plan for 300 ps insertion and 60 ps skew at SS on clk, and 380 ps
+on reg_clk, against the specification's 350 ps, 420 ps and 80 ps.
+
+Budgets
+=======
+
+.. list-table::
+   :header-rows: 1
+
+   * - budget
+     - figure
+     - how it is held
+   * - cycle at SS with 5% OCV
+     - 888.9 ps less 25 ps uncertainty
+     - registered ports, product register before every accumulate, adder tree pipelined
+   * - IR drop
+     - 3% at 1.25 times the heavier of correlation and shift load
+     - sign-off's drop check at 2.4% on the correlation load, and our own run on the shift load
+   * - SLVT share
+     - at most 28% of cells
+     - own script on the final netlist
+   * - scan
+     - 16 chains, lengths within 2%
+     - own script on the stitched database
+   * - clock
+     - insertion 350 ps (420 ps reg_clk), skew 80 ps
+     - own script on the routed database at SS and FF
+
+Macros count 1.5 mW each for the kernel store and 0.9 mW for the others in
+every power and IR figure. The fakeram Liberty views carry placeholder power
+(1.345 pJ on each clock edge and 129 uW of leakage), so the power and drop
+runs read run-time copies of the three views with internal and leakage power
+removed, made by a committed script.
