@@ -1,0 +1,158 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, each looking for one kind of failure: ordinary
+operation, limits, errors and mode changes, and the budgets. A second reading
+of the plan against the requirements added R12 to R14. Each finding was fixed
+in the plan as stated here, and each names the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - R1
+     - The 8-cycle latency was counted to word (0,0,0), written about
+       548,000 cycles before correlation, while the last kernel written
+       (kernel 29, group 3) first reached the operands about 35,000 cycles
+       into correlation.
+     - serious
+     - Kernel generation runs its groups in descending order, so channels 0
+       to N-1 of kernel 0 come last, and that group's read-modify-writes run
+       in descending tap order. The last word written is word 0, the first
+       that correlation reads. The kernel side starts without waiting for
+       search data.
+     - Assertion in the top (kg_done to kernel_op_first within 8 cycles),
+       passed by every bench run that finishes kernel generation; bench check
+       of the first results of each target
+   * - R2
+     - reg_clk left the block with no clock or phase. A register master on
+       the opposite phase had 89 ps instead of 978 ps on csr_* inputs and
+       failed the csr_* outputs outright.
+     - serious
+     - Output ``reg_clk_phase`` (clk flop, high in the clk cycle that ends in
+       a reg_clk rising edge) with a 400 ps budget, described in the
+       interface document.
+     - Bench register master that takes its phase from reg_clk_phase;
+       sign-off timing of csr_* and reg_clk_phase
+   * - R3
+     - The divider was reset by core_rst_n, so a core reset alone stopped
+       reg_clk under a live register port. An accepted read was lost, a
+       pending response sent twice, and a runt reg_clk pulse was possible.
+     - serious
+     - The register-clock enable is forced only while both resets are
+       asserted, and then to 1, so either reset alone leaves reg_clk running
+       and both together clock the register flops at the full rate. Start
+       and done are held until taken.
+     - Bench runs ``reset_core`` and ``reset_reg`` (each reset alone in
+       mid-traffic) and ``reset_min`` (core reset in each cycle of a start
+       and of a done hand-over)
+   * - R4
+     - The interrupt came from the sequencer on clk but was budgeted as a
+       csr_* output against reg_clk, leaving 89 ps.
+     - minor
+     - Port ``irq`` driven from a reg_clk flop in rpn_csr with a 400 ps
+       budget. The sequencer holds its done event until the register side
+       takes it.
+     - Bench checks irq for every target and across resets; sign-off output
+       budget on irq
+   * - R5
+     - A divider flop and buffer add about 106 ps, so a 330 ps clk tree put
+       reg_clk at about 436 ps against 420 ps.
+     - serious
+     - reg_clk comes from a clock gate enabled on alternate cycles (about
+       40 ps), and the reg_clk flops sit beside the clock root.
+     - Own insertion and skew script on the routed database at SS and FF
+   * - R6
+     - Macro clock pins (25 fF each) hung on leaves after CTS added about
+       35 ps to those leaves (skew about 95 ps against 80) and raised clock
+       slew above 60 ps at TT.
+     - serious
+     - Each macro clock pin gets its own leaf buffer, placed at the pin
+       before CTS and balanced with the group's other leaves.
+     - Own skew script with macro pins listed; sign-off clocks check
+   * - R7
+     - R0/MY orientation put the read-data pins (bottom 37 um of the macro)
+       farthest from the array, and channel blockages kept the first
+       read-mux stage away from the pins.
+     - minor
+     - Facing pairs placed R180 and MX so the read pins sit at the top.
+       Blockages only on back-to-back gaps and the centre gap.
+     - Floorplan check in CI (macro orientation); placed timing of the
+       kernel-store and line-buffer read paths
+   * - R8
+     - The specified macro power was added on top of the fakeram Liberty's
+       placeholder power (1.345 pJ each clock edge and 129 uW, about 3.2 mW
+       a macro), so sign-off would see about 56 mW of macros instead of
+       17.4 mW.
+     - serious
+     - Power and IR read run-time copies of the three fakeram views with
+       internal and leakage power removed, made by a committed script. Timing
+       arcs are unchanged.
+     - Sign-off power report (macro power 17.4 mW); own IR runs
+   * - R9
+     - Capture pulsed all four scan clocks together, which is the
+       every-flop current step that staggered shift exists to avoid.
+     - serious
+     - Capture keeps the four phases, one pulse per group, and paths between
+       groups are timed with their phase offsets.
+     - Sign-off timing in capture mode; capture IR map per phase
+   * - R10
+     - Registering the ready inputs made the result stream and the B and R
+       channels send a beat twice after a ready that rose from 0.
+     - serious
+     - Data and valid inputs go to flops, with skid buffers behind
+       registered ready outputs. res_tready, csr_bready and csr_rready drive
+       their output registers' load enables directly.
+     - Bench run ``backpressure``: random back-pressure on results, B and R,
+       every beat once and in order
+   * - R11
+     - The cell limit of 100,000 lets a synthesis of up to 150,000 cells
+       pass, three times the estimate.
+     - minor
+     - No change. The limit is a ceiling at twice the estimate, because
+       synthesis settings alone move the count by half. The size is held by
+       choosing KG_CHANNELS nearest 50,000 at the first synthesis.
+     - First-synthesis cell counts at N = 2 and N = 3 in the run records;
+       utilization check in CI
+   * - R12
+     - A reset that asserts asynchronously reaches the D logic of every flop.
+       A core reset falling just before a clk edge can clear some res_tdata
+       flops while res_tvalid still holds 1, so the neighbour takes a
+       half-cleared beat, and dma_tready can fall inside the DMA bridge's
+       setup window.
+     - serious
+     - Both edges of each reset pass through its two-stage synchronizer.
+       Only the synchronized reset clears state and gates the ready outputs,
+       so state and readys change only on clk edges. The minimum reset length
+       (8 clk cycles) includes the synchronizer.
+     - Bench ``reset_core`` checks that readys and res_tvalid change only
+       on clk edges and that no beat is half cleared; sign-off timing of the
+       synchronizer outputs
+   * - R13
+     - After a core reset alone, the DMA bridge still holds the beat after
+       the one where the reset fell. An intake back at its first state would
+       take the following 144 weight beats as a template, and a start held
+       in the registers could restart the sequencer at once.
+     - serious
+     - A core reset cancels any pending start and holds dma_tready and
+       srch_tready low until the next start. Software must reset or flush
+       both stream sources before that start.
+     - Bench ``reset_core``: readys stay low after the reset until a new
+       start, and results after the restart are correct
+   * - R14
+     - Unit clock gates enabled only by unit activity keep their flops
+       without clock edges during reset, so the synchronous reset does not
+       reach them, and a stale valid bit or count survives into the first
+       correlation.
+     - serious
+     - The synchronized core reset is ORed into the functional enable of
+       every unit clock gate.
+     - Gate-level bench runs from random start states (sign-off gatesim);
+       own four-state reset simulation
