@@ -357,7 +357,11 @@ limit on reg_clk.
 The register-clock enable is a group 3 flop ``P``. Its next value is 1 while
 both resets are asserted, and ``~P`` otherwise. reg_clk therefore runs at the
 full clk rate while both resets are asserted, so that every reg_clk flop
-sees its reset, and at half rate otherwise. Either reset alone leaves the
+sees its reset, and at half rate otherwise. The full rate is safe although
+reg_clk paths are timed at half rate, because every reg_clk flop then loads
+its reset value, which does not depend on other reg_clk flops. ``P`` has no
+other reset, so a simulation from power-up must assert both resets together
+before ``reg_clk`` is known. Either reset alone leaves the
 phase running. The gate is transparent in test mode. ``reg_clk_phase`` is a
 copy of ``P`` from its own flop, high in the clk cycle that ends in a reg_clk
 rising edge.
@@ -411,8 +415,9 @@ reg_clk edge, and the one cycle in which the state clears.
        start that the sequencer has not yet taken is cancelled.
    * - both
      - Everything above. reg_clk runs at the full clk rate while both are
-       asserted and resumes at half rate, with reg_clk_phase low in the first
-       cycle after release.
+       asserted and resumes at half rate. reg_clk_phase is high in the first
+       clk cycle after release, so reg_clk rises at the end of that cycle, and
+       low in the second.
 
 Start and done hand-over
 ------------------------
@@ -504,8 +509,14 @@ decodes its own word pattern (solid: every bit equals the data bit;
 checkerboard: bit ``b`` of word ``a`` is the data bit XOR ``b mod 2`` XOR
 ``a mod 2``), ignores addresses beyond its depth, compares its read data one
 cycle after each read and keeps a sticky fail bit. ``mbist_done`` rises when
-both passes are over, and ``mbist_fail`` is the OR of the 14 fail bits, which
-the MBIST_STATUS register also shows. Both are cleared by the core reset.
+both passes are over and the compare pipeline has drained, so the fail bits
+are final when it is seen. The run takes 5,120 operations, and ``mbist_done``
+rises at the 5,131st clk edge after the core reset pin is released.
+``mbist_fail`` is the OR of the 14 fail bits, which the MBIST_STATUS register
+also shows. If ``mbist_mode`` falls during a run, the macros are released in
+the next cycle and ``mbist_done`` stays low. A later rise starts a new run
+and keeps the fail bits. After a completed run the controller waits for a
+core reset. Both are cleared by the core reset.
 The stream readys are low while ``mbist_mode`` is 1.
 
 Floorplan
