@@ -40,7 +40,7 @@
   "model": "model/rpn_model.py",
   "macros": ["fakeram7_64x256", "fakeram_256x128", "fakeram_256x64"],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/flow.sdc"]},
   "goal": {"figure": "bench_target_cycles", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

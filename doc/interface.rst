@@ -278,7 +278,7 @@ and is answered with ``SLVERR``. Every other access is answered with
      - STATUS
      - RO
      - 0
-     - [0] BUSY, [7:4] index of the target in progress, [9:8] phase of that target (0 template, 1 kernel generation, 2 correlation), [23:16] TARGETS_DONE since the last start
+     - [0] BUSY, [7:4] index of the oldest target not yet done, [9:8] its phase (0 template, 1 kernel generation, 2 correlation), [23:16] TARGETS_DONE since the last start. Index and phase read 0 when BUSY is 0
    * - 0x010
      - IRQ_STATUS
      - W1C
@@ -330,13 +330,27 @@ and is answered with ``SLVERR``. Every other access is answered with
      - 0
      - [13:0] fail bit of each macro, [16] DONE. Macros 0 and 1 are the template, 2 to 9 the kernel-store banks, 10 to 13 the line buffer
 
-``irq`` is high while any bit of IRQ_STATUS AND IRQ_ENABLE is set.
+``irq`` is high while any bit of IRQ_STATUS AND IRQ_ENABLE is set. The last
+target of a list sets TARGET_DONE and LIST_DONE together. The stream sources
+drive TLAST high on the last beat of every packet.
 
 Requests that meet
 ==================
 
 - A read and a write of one register completing in the same reg_clk cycle:
-  the read returns the value before the write.
+  the read returns the value before the write. A write takes effect at the
+  reg_clk edge after both its address and data are held, and its response
+  rises at that edge.
+- While a write response is open, csr_wready is low. Reads can follow at one
+  a reg_clk cycle.
+- The write response to CTRL.START is held until the sequencer takes the
+  start, or a core reset cancels it. STATUS.BUSY reads 1 once that response
+  is given. A START while the core reset is asserted is answered OKAY and
+  dropped without START_ERR. A START in bist mode is taken, and the list
+  stalls because the streams are closed.
+- The clamps of ANCHORS and LIST_COUNT apply to the field bits alone
+  (``wdata[2:0]`` and ``wdata[3:0]``), which change only with ``wstrb[0]``.
+  A write of 8 to ANCHORS therefore stores 1.
 - Write address and write data may arrive in either order or together. The
   write takes effect in the cycle in which both have been accepted, and the
   response follows. A new write address is not accepted until the response
@@ -373,7 +387,9 @@ Resets assert and release on clk edges after two synchronizer stages.
      - unchanged
    * - csr_awready, csr_wready, csr_arready
      - unchanged
-     - low while the synchronized reset is asserted
+     - low from the first reg_clk edge that sees the synchronized reset until
+       the first reg_clk edge after its release. A beat handed over at the
+       edge where the reset takes effect is dropped
    * - csr_bvalid, csr_rvalid
      - unchanged
      - low from the next reg_clk edge. A response that was offered is withdrawn

@@ -64,7 +64,11 @@ and a right shift ``16 + S``, round half up, and saturate:
              rq(v, BOX_MULT, BOX_SHIFT, -32768, 32767)  for the other four
 
 The product ``v * M`` is a 48-bit signed value, ``>>`` is an arithmetic
-shift, and ``S`` is 0 to 15. The reference model in model/rpn_model.py
+shift, and ``S`` is 0 to 15. No sum can wrap: a product of two INT8 values
+lies in [-16,256, 16,384], so kernel-generation sums (576 products) lie in
+[-9,363,456, 9,437,184] and correlation sums (1,024 products) in
+[-16,646,144, 16,777,216]. A 32-bit value times 65,535 plus the largest
+rounding term stays below 2^47. The reference model in model/rpn_model.py
 implements exactly this arithmetic and is the reference for every result in
 the testbench.
 
@@ -168,8 +172,8 @@ mask. A write replaces the whole word.
      - fakeram7_64x256
      - 2
      - word ``c`` holds channel ``c``. Macro 0 holds rows 0 to 2 (18 bytes,
-       byte ``6r+q`` at bits ``8(6r+q)+7:8(6r+q)``), macro 1 rows 3 to 5 in the
-       same way. Bits 255:144 are written as zero
+       byte ``6r+q`` at bits ``8(6r+q)+7:8(6r+q)``), macro 1 rows 3 to 5 with
+       row ``r`` at byte ``6(r-3)+q``. Bits 255:144 are written as zero
    * - kernel store
      - fakeram_256x128
      - 8
@@ -250,9 +254,11 @@ The weights arrive in the order the array consumes them:
    for p = P-1 down to 0, for c = 0 to 63, for s = 0 to 8, for n = 0 to N-1:
        byte W[pN + n][c][dy(s)][dx(s)]
 
-packed 16 bytes to a beat, first byte in ``dma_tdata[7:0]``. The order
-depends on N, which the CONFIG register reports. At N = 3 a step's three
-bytes can straddle two beats.
+packed 16 bytes to a beat, first byte in ``dma_tdata[7:0]``. Weight
+``W[pN+n][c][dy][dx]`` at step ``s`` is byte ``576N(P-1-p) + 9Nc + Ns + n``
+of the packet, and a group takes 36N beats. The order depends on N, which
+the CONFIG register reports. At N = 3 a step's three bytes can straddle two
+beats.
 
 Accumulate and hand-over
 ------------------------
