@@ -487,6 +487,16 @@ Capture keeps the four phases, one pulse for each group in the order 0, 1, 2,
 phases exist to avoid. Paths between groups are timed with their phase
 offsets.
 
+In shift and capture the register-clock gate is transparent, so the reg_clk
+flops run on scan_clk3 and are timed there. No reg_clk is defined in those
+modes, because it would time flops that never see it. Every port is then a
+tester pin with 4 ns each way, timed against the phase of the flops behind
+it. ``scan_en`` and the reset pins reach every group, so the test protocol
+changes them only within 4 ns of a scan_clk0 edge, in a tester cycle in
+which scan_clk1 to scan_clk3 do not pulse. Groups 1 to 3 first sample them
+in the next cycle, which the constraints state as a two-cycle path from
+scan_clk0. ``scan_in`` is held at 0 in func and bist.
+
 Scan
 ====
 
