@@ -51,10 +51,49 @@ Sequencer and kernel generation
      - pulse: a TLAST that does not match its beat position
 
 Weight FIFO to array: ``wt_valid``, ``wt_ready``, ``wt_data[8N-1:0]`` (byte n
-for output channel n of the group). The array stalls when ``wt_valid`` is low.
+for output channel n of the group). The FIFO holds three beats and an unpack
+register, and ``kg_start`` flushes it. The array stalls when ``wt_valid`` is
+low.
 
 Template write: ``tmpl_we``, ``tmpl_addr[5:0]``, ``tmpl_wdata0[143:0]``,
 ``tmpl_wdata1[143:0]`` (rows 0 to 2 and 3 to 5 of one channel).
+``tmpl_load_done`` pulses in the cycle after the write of channel 63.
+
+.. list-table:: Inside kernel generation
+   :header-rows: 1
+
+   * - signal
+     - from
+     - to
+     - meaning
+   * - win_restart, win_step, win_tap[3:0]
+     - rpn_kg_array
+     - rpn_template_store
+     - load the next channel into the window, move one tap step, current step
+   * - win_data[127:0]
+     - rpn_template_store
+     - rpn_kg_array
+     - window cell (y, x) in byte 4y+x
+   * - hold_valid, hold_base[10:0]
+     - rpn_kg_array
+     - rpn_kg_requant
+     - holding registers loaded, first output channel of their group
+   * - hold_tap[3:0], hold_lane[1:0], hold_data[31:0]
+     - rpn_kg_requant, rpn_kg_array
+     - 
+     - requantizer selects one holding register (tap, lane n) and reads its sum
+   * - ks_old_rd_en
+     - rpn_kg_requant
+     - rpn_kernel_store
+     - read the old word at ``ks_wr_word``, returned on ``ks_rd_data`` three cycles later
+
+rpn_kg_array takes the ungated group clock (``clk``) for its loop control and
+``kg_clk[3:0]`` for the MACs. A weight accepted in cycle t reaches the holding
+register at the end of cycle t+6. ``kg_active`` rises in the cycle after
+``kg_start`` and falls in the cycle after the final holding copy. The
+requantizer updates one lane at a time, N+9 cycles for each
+read-modify-write, and a group that straddles two channel groups writes the
+upper channel group first. ``kg_start`` aborts an update in progress.
 
 Kernel store read port
 ======================
@@ -101,10 +140,10 @@ Sequencer and correlation
      - rpn_sequencer
      - rpn_out_requant
      - held from the start
-   * - target_slot[3:0], target_last
+   * - target_slot[3:0]
      - rpn_sequencer
      - rpn_result_out
-     - slot of the target being correlated, and whether it is the last of the list
+     - slot of the target being correlated
    * - kernels_free
      - rpn_corr_array
      - rpn_sequencer
@@ -130,6 +169,59 @@ Sequencer and correlation
      - rpn_sequencer
      - pulse: a TLAST that does not match its beat position
 
+Inside correlation
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from
+     - to
+     - meaning
+   * - lb_wr_en, lb_wr_pixel[6:0], lb_wr_group[1:0], lb_wr_row_end, lb_wr_data[127:0]
+     - rpn_search_in
+     - rpn_line_buffer
+     - one search beat, written into the idle pair within one cycle
+   * - lb_row_done
+     - rpn_line_buffer
+     - rpn_corr_array
+     - pulse when the last beat of a row is in the macro
+   * - lb_slot_free
+     - rpn_corr_array
+     - rpn_search_in
+     - pulse when output row y of 1 or more starts, allowing one more row
+   * - lb_rd_en, lb_rd_pixel[6:0], lb_rd_group[1:0], lb_rd_last
+     - rpn_corr_array
+     - rpn_line_buffer
+     - read pixel ``22s + q``, group g, returned on ``lb_rd_data`` three cycles later
+   * - res_almost_full
+     - rpn_result_out
+     - rpn_corr_array
+     - result FIFO (four beats) holds three or more
+   * - corr_valid, corr_sum[31:0], corr_cls, corr_line_end, corr_target_end
+     - rpn_corr_array
+     - rpn_out_requant
+     - one finished sum, its scale choice and its place in the walk
+   * - rq_valid, rq_value[15:0], rq_line_end, rq_target_end
+     - rpn_out_requant
+     - rpn_result_out
+     - one requantized result
+
+Kernel reads run one step ahead of line-buffer reads. Word 0 is read in the
+``corr_start`` cycle, and ``kernel_op_first`` comes four cycles later.
+``kernels_free`` pulses one cycle after the last kernel-store read is issued,
+and ``search_free`` in the cycle the last line-buffer read reaches the macro.
+Rows 0 to 4 may load after ``srch_load_start``. The output requantizer
+multiplies one bit a cycle (16 cycles a result), because results come at
+least 64 cycles apart. ``res_tuser`` is latched at each target's first
+result.
+
+The sequencer keeps this order for each target i: ``srch_load_start`` of
+target i after ``search_free`` of target i-1 and before ``corr_start`` of
+target i; ``corr_start`` one cycle after ``kg_done``; ``target_slot`` valid
+from ``corr_start`` until ``kernels_free``.
+
 Sequencer and register file
 ===========================
 
@@ -140,8 +232,9 @@ when it takes a start.
 
 Hand-over signals: ``start_req`` (reg_clk flop) and ``start_ack`` (clk
 flop); ``done_req``, ``done_kind[1:0]`` (bit 0 target done, bit 1 list done)
-and ``done_ack``; error pulses are held in ``err_req[2:0]`` (DMA_LAST_ERR,
-SRCH_LAST_ERR, nothing else) with ``err_ack`` in the same way. Status to the
+and ``done_ack``; error pulses are held in ``err_req[1:0]`` (DMA_LAST_ERR,
+SRCH_LAST_ERR) with ``err_ack`` in the same way. Events that arrive while a
+hand-over is open are merged into it. Status to the
 register file: ``busy``, ``target_index[3:0]``, ``phase[1:0]``,
 ``targets_done[7:0]``, all clk flops. Both sides see the other domain's
 synchronized reset.
@@ -152,8 +245,11 @@ Memory BIST
 rpn_mbist broadcasts to every collar: ``bist_sel`` (collars take the macro
 when high), ``bist_ce``, ``bist_we``, ``bist_addr[7:0]``, ``bist_data``
 (background polarity), ``bist_checker`` (checkerboard background) and
-``bist_cmp`` (compare the read issued in this cycle). Each collar returns a
-sticky ``bist_fail``, cleared by ``rst``. Units that own macros pass the bus
+``bist_cmp`` (compare the read issued in this cycle). Each collar registers
+the bus on arrival, compares the read data in 16-bit slices and returns a
+sticky ``bist_fail`` three cycles after the macro samples the read, cleared by
+``rst``. ``rpn_mbist`` gives ``status[16:0]`` (done in bit 16, fail bits in
+13 to 0) to the register file. Units that own macros pass the bus
 in and one fail bit for each macro out.
 
 rpn_mbist_collar has parameters ``WIDTH`` and ``DEPTH``, a functional side
@@ -170,6 +266,10 @@ rpn_clock_ctrl takes ``clk``, ``scan_clk[3:0]``, ``test_mode``, ``scan_en``,
 ``group_clk[3:0]``, ``kg_clk[3:0]``, ``corr_clk[3:0]``, ``reg_clk`` and
 ``reg_clk_phase``. rpn_reset_sync takes ``clk``, ``rst_n`` and
 ``test_mode`` and gives ``rst``.
+
+rpn_dma_in and rpn_search_in also take ``mbist_mode`` and keep their ready
+low while it is 1. Their ready outputs are flops ANDed with ``~rst``, so they
+fall at the same edge as the synchronized reset rises, as ``res_tvalid`` does.
 
 The top assigns every other unit to one group clock. The kernel-generation
 array puts MAC ``(y, x, n)`` on ``kg_clk[x]``, and the correlation array MAC
