@@ -349,6 +349,15 @@ module rpn_corr_array (
   end
 
 `ifndef SYNTHESIS
+  // Checks start with the first reset, so a random start state is not judged.
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   logic               check_due;
   logic               check_first;
   logic signed [31:0] check_accumulator;
@@ -359,11 +368,11 @@ module rpn_corr_array (
     check_first <= term_first[SumStage];
     check_accumulator <= accumulator;
     check_term <= tree_sum;
-    if (check_due) begin
+    if (checks_armed && check_due) begin
       assert (accumulator == (check_first ? 32'sd0 : check_accumulator) + 32'(check_term))
         else $error("accumulator did not change by exactly the tree output");
     end
-    if (!rst && corr_start) begin
+    if (checks_armed && !rst && corr_start) begin
       assert (!running && term_valid == '0)
         else $error("corr_start while correlation is running");
     end

@@ -338,9 +338,18 @@ module rpn_dma_in #(
   assign wt_data = wt_data_q;
 
 `ifndef SYNTHESIS
+  // Checks start with the first reset, so a random start state is not judged.
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // CHECKS
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (checks_armed && !rst) begin
       assert (!(push && fifo_count_q == 2'(FIFO_DEPTH) && !pop))
         else $error("weight FIFO overflow");
       assert (!(beat && !tmpl_active_q && !wt_active_q))

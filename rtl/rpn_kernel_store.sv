@@ -376,9 +376,18 @@ module rpn_kernel_store (
   assign ks_rd_data = rd_data_q;
 
 `ifndef SYNTHESIS
+  // Checks start with the first reset, so a random start state is not judged.
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // CHECKS
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (checks_armed && !rst) begin
       assert (!(ks_rd_en && (ks_old_rd_en || ks_wr_en)))
         else $error("correlation read met a kernel-generation access");
       assert (!(ks_old_rd_en && ks_wr_en))

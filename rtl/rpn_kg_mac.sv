@@ -126,6 +126,15 @@ module rpn_kg_mac (
   assign hold = hold_q;
 
 `ifndef SYNTHESIS
+  // Checks start with the first reset, so a random start state is not judged.
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // CHECKS
   // The accumulate must take exactly one cycle. A carry-save or split accumulator would
   // miss the expected sum in the cycle after the product is presented.
@@ -135,7 +144,7 @@ module rpn_kg_mac (
   always_ff @(posedge clk) begin
     acc_check_q <= ~rst & prod_valid_q;
     acc_expect_q <= (prod_first_q ? 32'd0 : acc_q) + 32'(prod_q);
-    if (acc_check_q) begin
+    if (checks_armed && acc_check_q) begin
       assert (acc_q == acc_expect_q)
         else $error("accumulator did not add the registered product in one cycle");
     end

@@ -248,9 +248,18 @@ module rpn_kg_requant #(
   assign ks_wr_data = wr_data_q;
 
 `ifndef SYNTHESIS
+  // Checks start with the first reset, so a random start state is not judged.
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // CHECKS
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (checks_armed && !rst) begin
       assert (!(hold_valid && busy_q))
         else $error("holding registers handed over before the last group was written");
     end

@@ -256,18 +256,27 @@ module rpn_line_buffer (
   end
 
 `ifndef SYNTHESIS
+  // Checks start with the first reset, so a random start state is not judged.
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   logic previous_read;
   logic previous_parity;
 
   always @(posedge clk) begin
     previous_read <= !rst && lb_rd_en;
     previous_parity <= lb_rd_group[0];
-    if (!rst && lb_rd_en && previous_read) begin
+    if (checks_armed && !rst && lb_rd_en && previous_read) begin
       assert (lb_rd_group[0] != previous_parity)
         else $error("line-buffer reads of one pair in consecutive cycles");
     end
     for (int p = 0; p < 2; p++) begin
-      if (!rst && pending[p]) begin
+      if (checks_armed && !rst && pending[p]) begin
         assert (!read_here[p] && !write_here[p])
           else $error("line-buffer pair %0d taken while a write is held back", p);
       end

@@ -118,8 +118,17 @@ module rpn_out_requant (
   end
 
 `ifndef SYNTHESIS
+  // Checks start with the first reset, so a random start state is not judged.
+  logic checks_armed = 1'b0;
+
   always @(posedge clk) begin
-    if (!rst && corr_valid) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (checks_armed && !rst && corr_valid) begin
       assert (!busy && !product_done && !shift_done && !round_done)
         else $error("correlation sum arrived while the last one was being requantized");
     end

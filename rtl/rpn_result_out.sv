@@ -53,8 +53,9 @@ module rpn_result_out (
 
   // PACKING
   always_comb begin
-    beat_data = pack_data;
-    beat_data[16*lane +: 16] = rq_value;
+    for (int e = 0; e < 4; e++) begin
+      beat_data[16*e +: 16] = (lane == 2'(e)) ? rq_value : pack_data[16*e +: 16];
+    end
   end
 
   assign beat_done = rq_valid && (lane == 2'd3 || rq_line_end);
@@ -162,8 +163,17 @@ module rpn_result_out (
   end
 
 `ifndef SYNTHESIS
+  // Checks start with the first reset, so a random start state is not judged.
+  logic checks_armed = 1'b0;
+
   always @(posedge clk) begin
-    if (!rst && push) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (checks_armed && !rst && push) begin
       assert (count < 3'(Depth) || pop)
         else $error("result FIFO overflow");
     end

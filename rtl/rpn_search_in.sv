@@ -136,12 +136,21 @@ module rpn_search_in (
   assign lb_wr_data = beat_data;
 
 `ifndef SYNTHESIS
+  // Checks start with the first reset, so a random start state is not judged.
+  logic checks_armed = 1'b0;
+
   always @(posedge clk) begin
-    if (!rst && srch_load_start) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (checks_armed && !rst && srch_load_start) begin
       assert (limit == '0 || row == 5'd22)
         else $error("search packet started before the previous one was complete");
     end
-    if (!rst && beat) begin
+    if (checks_armed && !rst && beat) begin
       assert (row < 5'd22)
         else $error("search beat beyond the end of the packet");
     end

@@ -65,17 +65,17 @@ module uakari_rpn #(
   // CLOCK GROUPS
   // Units that are not split over the four groups. The choice evens out the flop
   // counts, with the register-clock flops counted in group 3.
-  localparam int TemplateStoreGroup = 0;
-  localparam int OutRequantGroup    = 0;
-  localparam int ResultOutGroup     = 0;
-  localparam int KgRequantGroup     = 1;
-  localparam int CorrArrayGroup     = 1;
+  localparam int TemplateStoreGroup = 2;
+  localparam int OutRequantGroup    = 2;
+  localparam int ResultOutGroup     = 2;
+  localparam int KgRequantGroup     = 0;
+  localparam int CorrArrayGroup     = 0;
   localparam int MbistGroup         = 1;
-  localparam int DmaInGroup         = 2;
-  localparam int KernelStoreGroup   = 2;
+  localparam int DmaInGroup         = 3;
+  localparam int KernelStoreGroup   = 1;
   localparam int SearchInGroup      = 2;
-  localparam int LineBufferGroup    = 3;
-  localparam int SequencerGroup     = 3;
+  localparam int LineBufferGroup    = 1;
+  localparam int SequencerGroup     = 0;
   localparam int KgArrayGroup       = 3;
 
   // RESETS
@@ -545,6 +545,15 @@ module uakari_rpn #(
   );
 
 `ifndef SYNTHESIS
+  // Checks start with the first reset, so a random start state is not judged.
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (core_rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // KERNEL LATENCY CHECK
   // kg_done marks the write of kernel word 0, the last word written and the first one
   // read. It must be in the correlation operand register within 8 cycles.
@@ -560,7 +569,7 @@ module uakari_rpn #(
     end else if (kernel_wait != 4'd0) begin
       kernel_wait <= kernel_wait + 4'd1;
     end
-    if (!core_rst && !test_mode && kernel_wait == 4'd8) begin
+    if (checks_armed && !core_rst && !test_mode && kernel_wait == 4'd8) begin
       assert (kernel_op_first)
         else $error("kernel word 0 did not reach the correlation operands within 8 cycles of kg_done");
     end
