@@ -28,8 +28,10 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # MODE PINS
 
 # test_mode and scan_en stay free, so that operation and shift are repaired in one pass. test_mode and mbist_mode
-# change only while the clocks are stopped.
-set_false_path -from [get_ports {test_mode mbist_mode}]
+# change only while the clocks are stopped, so their paths are only bounded by the tester's 4 ns, and hold is cut.
+set mode_pins [get_ports {test_mode mbist_mode}]
+set_max_delay 4000 -ignore_clock_latency -from $mode_pins
+set_false_path -hold -from $mode_pins
 
 # ENVIRONMENT
 

@@ -1,0 +1,57 @@
+export DESIGN_NAME = uakari_rpn
+export PLATFORM    = asap7
+
+FLOW_DIR    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+# SOURCES
+KG_CHANNELS ?= 2
+export VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/, \
+  $(shell python3 -c 'import json; print(" ".join(json.load(open("$(PROJECT_DIR)/design.json"))["files"]))'))
+export VERILOG_TOP_PARAMS = KG_CHANNELS $(KG_CHANNELS)
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/flow.sdc
+
+# MACROS
+MACROS = fakeram7_64x256 fakeram_256x128 fakeram_256x64
+export ADDITIONAL_LEFS = $(foreach m,$(MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_LIBS = $(foreach m,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+
+# CORNERS
+export CORNER  = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# SYNTHESIS
+export SYNTH_HDL_FRONTEND      = slang
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS              = -noabc
+export ADDER_MAP_FILE          =
+export ASAP7_USE_VT            = LVT RVT SLVT
+export ABC_CLOCK_PERIOD_IN_PS  = 888.9
+
+# FLOORPLAN
+export TARGET_UTILIZATION = 54
+export TARGET_ASPECT      = 1.5
+export PRE_FLOORPLAN_TCL  = $(FLOW_DIR)/floorplan.tcl
+export FOOTPRINT_TCL      = $(FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
+
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
+export MACRO_ROWS_HALO_X   = 1.08
+export MACRO_ROWS_HALO_Y   = 1.08
+export TAPCELL_TCL         = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
+export PDN_M8_ROWS         = 25 75
+
+# PLACEMENT
+export PLACE_DENSITY         = 0.65
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
+export SKIP_REPORT_METRICS   = 1
+
+# ROUTING
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7

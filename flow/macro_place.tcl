@@ -1,0 +1,113 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_left [expr {double([$core xMin]) / $dbu}]
+set core_bottom [expr {double([$core yMin]) / $dbu}]
+set core_right [expr {double([$core xMax]) / $dbu}]
+set core_top [expr {double([$core yMax]) / $dbu}]
+set die_width [expr {double([[$block getDieArea] xMax]) / $dbu}]
+
+proc macro {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst == "NULL"} {
+    utl::error FLW 920 "No macro $name"
+  }
+  return $inst
+}
+
+# x is put on the site grid, and place_macro moves a mirrored macro up by up to one M4
+# pitch so that its pins sit on track. It checks the core bounds with the orientation the
+# macro has before the call, so the orientation is set first.
+proc put {name location orientation} {
+  set block [ord::get_db_block]
+  set site_width [expr {double([[[lindex [$block getRows] 0] getSite] getWidth]) / [$block getDbUnitsPerMicron]}]
+  lassign $location x y
+  set x [expr {round($x / $site_width) * $site_width}]
+  [macro $name] setOrient $orientation
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+}
+
+proc size {name} {
+  set master [[macro $name] getMaster]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]]
+}
+
+set bank_width [lindex [size u_kernel_store/u_bank0/u_macro] 0]
+lassign [size u_line_buffer/u_bank0/u_macro] line_width line_height
+lassign [size u_template_store/u_bank0/u_macro] template_width template_height
+set halo $::env(MACRO_ROWS_HALO_X)
+set back_gap [expr {2 * $halo}]
+
+# SOUTH ROW
+# Five facing pairs stand in one row on the south core edge: the line buffer as a 2x2
+# block at the west end, then the kernel-store pairs. The left macro of a pair is R180 and
+# the right one MX, so both have their pins on the shared channel and their read data
+# (at the bottom of an unrotated fakeram) at the top, next to the correlation array.
+# Pairs repeat every 40 um, four M9 strap pitches, so that each pin channel lies under a
+# strap pair. The centre gap, one strap pitch wider than a back-to-back gap, is placed at
+# the die centre under the clock and test pins.
+set pair_width [expr {2 * $bank_width}]
+set pair_pitch 40.0
+set channel [expr {$pair_pitch - $pair_width - $back_gap}]
+set centre_gap [expr {$back_gap + 10.0}]
+set row_left [expr {$die_width / 2 - $centre_gap / 2 - 3 * $pair_pitch + $back_gap}]
+if {$row_left < $core_left} {
+  utl::error FLW 921 [format "The macro row needs a die at least %.2f um wide to centre its gap" \
+    [expr {$die_width + 2 * ($core_left - $row_left)}]]
+}
+utl::info FLW 923 [format "Macro row: pin channels %.2f um, back-to-back gaps %.2f um, centre gap %.2f um" \
+  $channel $back_gap $centre_gap]
+
+set x $row_left
+put u_line_buffer/u_bank0/u_macro [list $x $core_bottom] R180
+put u_line_buffer/u_bank2/u_macro [list $x [expr {$core_bottom + $line_height}]] R180
+set x [expr {$x + $line_width + $channel}]
+put u_line_buffer/u_bank1/u_macro [list $x $core_bottom] MX
+put u_line_buffer/u_bank3/u_macro [list $x [expr {$core_bottom + $line_height}]] MX
+set x [expr {$x + $line_width}]
+
+for {set pair 0} {$pair < 4} {incr pair} {
+  set x [expr {$x + ($pair == 2 ? $centre_gap : $back_gap)}]
+  put u_kernel_store/u_bank[expr {2 * $pair}]/u_macro [list $x $core_bottom] R180
+  set x [expr {$x + $bank_width + $channel}]
+  put u_kernel_store/u_bank[expr {2 * $pair + 1}]/u_macro [list $x $core_bottom] MX
+  set x [expr {$x + $bank_width}]
+}
+if {$x > $core_right} {
+  utl::error FLW 922 [format "The macro row ends at %.2f um, beyond the core edge at %.2f um" $x $core_right]
+}
+
+# NORTH PAIR
+# The template macros are turned so that their pins face south into the kernel-generation
+# array, and mirrored against each other so that both read ports sit at the middle of the
+# pair. The pair is centred at 58% of the die width, east of the clock root, flush with the
+# north core edge. Turned, a template macro is as wide as the fakeram is tall.
+set turned_width $template_height
+set turned_height $template_width
+set template_top [expr {$core_top - $turned_height}]
+set template_left [expr {0.58 * $die_width - $turned_width}]
+put u_template_store/u_bank0/u_macro [list $template_left $template_top] R90
+put u_template_store/u_bank1/u_macro [list [expr {$template_left + $turned_width}] $template_top] MXR90
+
+# BLOCKAGES
+# Only the gaps between macro backs and the centre gap are kept free of cells. The pin
+# channels stay open for the first stage of the read multiplexers.
+foreach {west east} {
+  u_line_buffer/u_bank1 u_kernel_store/u_bank0
+  u_kernel_store/u_bank1 u_kernel_store/u_bank2
+  u_kernel_store/u_bank3 u_kernel_store/u_bank4
+  u_kernel_store/u_bank5 u_kernel_store/u_bank6
+} {
+  set west_box [[macro $west/u_macro] getBBox]
+  set east_box [[macro $east/u_macro] getBBox]
+  odb::dbBlockage_create $block [$west_box xMax] [$east_box yMin] [$east_box xMin] [$east_box yMax]
+}
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    utl::info FLW 924 [format "%-34s %-6s at %8.3f %8.3f" [$inst getName] [$inst getOrient] \
+      [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+  }
+}
