@@ -35,7 +35,28 @@
   ],
   "reset": {"port": "core_rst_n", "active": "low", "sync": false},
   "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": false}],
-  "bench": null,
+  "bench": {
+    "top": "uakari_rpn_tb",
+    "files": ["tb/uakari_rpn_tb_model.sv", "tb/uakari_rpn_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases/spread.hex", "tests/cases/saturation.hex", "tests/cases/two_anchors.hex"],
+    "timescale": "1ns/1ps",
+    "seconds": 30,
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=list +seed=2",
+      "+test=backpressure +seed=3 +done_reset=-1",
+      "+test=registers +seed=4",
+      "+test=reset_core +seed=5 +done_reset=0",
+      "+test=reset_reg +seed=6 +done_reset=1",
+      "+test=reset_min +seed=7 +done_reset=2 +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=tlast +seed=8 +done_reset=3",
+      "+test=bist +seed=9",
+      "+test=bist +seed=10 +mbist_fault=u_kernel_store.u_bank3,37,5 +mbist_expect=20",
+      "+test=bist +seed=11 +mbist_fault=u_bank0,63,5,1 +mbist_expect=405",
+      "+test=cases +done_reset=4 +cases=tests/cases/spread.hex,tests/cases/saturation.hex,tests/cases/two_anchors.hex"
+    ]
+  },
   "spec": "doc/plan.rst",
   "model": "model/rpn_model.py",
   "macros": ["fakeram7_64x256", "fakeram_256x128", "fakeram_256x64"],

@@ -1,0 +1,2384 @@
+// Self-checking top-level testbench of the correlation head.
+module uakari_rpn_tb;
+
+  import uakari_rpn_tb_model::*;
+
+  // REGISTER MAP
+  localparam logic [11:0] ADDR_ID           = 12'h000;
+  localparam logic [11:0] ADDR_CONFIG       = 12'h004;
+  localparam logic [11:0] ADDR_CTRL         = 12'h008;
+  localparam logic [11:0] ADDR_STATUS       = 12'h00C;
+  localparam logic [11:0] ADDR_IRQ_STATUS   = 12'h010;
+  localparam logic [11:0] ADDR_IRQ_ENABLE   = 12'h014;
+  localparam logic [11:0] ADDR_ANCHORS      = 12'h018;
+  localparam logic [11:0] ADDR_LIST_COUNT   = 12'h01C;
+  localparam logic [11:0] ADDR_LIST_SLOT0   = 12'h020;
+  localparam logic [11:0] ADDR_LIST_SLOT1   = 12'h024;
+  localparam logic [11:0] ADDR_KG_SCALE     = 12'h028;
+  localparam logic [11:0] ADDR_CLS_SCALE    = 12'h02C;
+  localparam logic [11:0] ADDR_BOX_SCALE    = 12'h030;
+  localparam logic [11:0] ADDR_MBIST_STATUS = 12'h034;
+
+  localparam int LIST_DONE     = 0;
+  localparam int TARGET_DONE   = 1;
+  localparam int DMA_LAST_ERR  = 2;
+  localparam int SRCH_LAST_ERR = 3;
+  localparam int START_ERR     = 4;
+
+  localparam logic [1:0] OKAY   = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+
+  localparam int TEMPLATE_BEATS = 144;
+  localparam int SEARCH_BEATS   = 1936;
+  localparam int MAX_TARGETS    = 12;
+
+  // Bounds that the specification leaves open. An event at a port reaches its
+  // IRQ_STATUS bit within EVENT_LATENCY clk cycles, irq follows IRQ_STATUS and
+  // IRQ_ENABLE within IRQ_LAG cycles, and BIST finishes within BIST_CYCLES.
+  localparam int EVENT_LATENCY = 32;
+  localparam int IRQ_LAG       = 6;
+  localparam int BIST_CYCLES   = 20480;
+  localparam int TARGET_BOUND  = 1562500;
+  localparam int MAX_ERRORS    = 20;
+  localparam int NO_STOP       = 32'h7FFF_FFFF;
+  localparam longint NEVER     = 64'sh3FFF_FFFF_FFFF_FFFF;
+
+  // PINS
+  logic         clk = 1'b0;
+  logic         core_rst_n = 1'b1;
+  logic         reg_rst_n = 1'b1;
+  logic         mbist_mode = 1'b0;
+  logic         mbist_done;
+  logic         mbist_fail;
+  logic [15:0]  scan_out;
+
+  logic [127:0] dma_tdata = '0;
+  logic         dma_tvalid = 1'b0;
+  logic         dma_tready;
+  logic         dma_tlast = 1'b0;
+
+  logic [127:0] srch_tdata = '0;
+  logic         srch_tvalid = 1'b0;
+  logic         srch_tready;
+  logic         srch_tlast = 1'b0;
+
+  logic [63:0]  res_tdata;
+  logic [7:0]   res_tkeep;
+  logic [3:0]   res_tuser;
+  logic         res_tlast;
+  logic         res_tvalid;
+  logic         res_tready = 1'b0;
+
+  logic [11:0]  csr_awaddr = '0;
+  logic         csr_awvalid = 1'b0;
+  logic         csr_awready;
+  logic [31:0]  csr_wdata = '0;
+  logic [3:0]   csr_wstrb = '0;
+  logic         csr_wvalid = 1'b0;
+  logic         csr_wready;
+  logic [1:0]   csr_bresp;
+  logic         csr_bvalid;
+  logic         csr_bready = 1'b0;
+  logic [11:0]  csr_araddr = '0;
+  logic         csr_arvalid = 1'b0;
+  logic         csr_arready;
+  logic [31:0]  csr_rdata;
+  logic [1:0]   csr_rresp;
+  logic         csr_rvalid;
+  logic         csr_rready = 1'b0;
+  logic         reg_clk_phase;
+  logic         irq;
+
+  uakari_rpn dut (
+    .clk           (clk),
+    .core_rst_n    (core_rst_n),
+    .reg_rst_n     (reg_rst_n),
+    .scan_clk0     (1'b0),
+    .scan_clk1     (1'b0),
+    .scan_clk2     (1'b0),
+    .scan_clk3     (1'b0),
+    .test_mode     (1'b0),
+    .scan_en       (1'b0),
+    .scan_in       (16'd0),
+    .scan_out      (scan_out),
+    .mbist_mode    (mbist_mode),
+    .mbist_done    (mbist_done),
+    .mbist_fail    (mbist_fail),
+    .dma_tdata     (dma_tdata),
+    .dma_tvalid    (dma_tvalid),
+    .dma_tready    (dma_tready),
+    .dma_tlast     (dma_tlast),
+    .srch_tdata    (srch_tdata),
+    .srch_tvalid   (srch_tvalid),
+    .srch_tready   (srch_tready),
+    .srch_tlast    (srch_tlast),
+    .res_tdata     (res_tdata),
+    .res_tkeep     (res_tkeep),
+    .res_tuser     (res_tuser),
+    .res_tlast     (res_tlast),
+    .res_tvalid    (res_tvalid),
+    .res_tready    (res_tready),
+    .csr_awaddr    (csr_awaddr),
+    .csr_awvalid   (csr_awvalid),
+    .csr_awready   (csr_awready),
+    .csr_wdata     (csr_wdata),
+    .csr_wstrb     (csr_wstrb),
+    .csr_wvalid    (csr_wvalid),
+    .csr_wready    (csr_wready),
+    .csr_bresp     (csr_bresp),
+    .csr_bvalid    (csr_bvalid),
+    .csr_bready    (csr_bready),
+    .csr_araddr    (csr_araddr),
+    .csr_arvalid   (csr_arvalid),
+    .csr_arready   (csr_arready),
+    .csr_rdata     (csr_rdata),
+    .csr_rresp     (csr_rresp),
+    .csr_rvalid    (csr_rvalid),
+    .csr_rready    (csr_rready),
+    .reg_clk_phase (reg_clk_phase),
+    .irq           (irq)
+  );
+
+  // RUN STATE
+  string       test_name;
+  int unsigned random_state = 32'h1;
+  real         period_ns = 0.8889;
+  real         clock_ns = 0.889;          // period as the clock is generated
+  longint      cycle = 0;                 // clk rising edges so far
+  int          errors = 0;
+  bit          armed = 1'b0;              // both resets have acted once
+  int          both_reset_cycles = 0;
+  int          kg_channels = 0;           // N, from CONFIG
+  bit          trace = 1'b0;              // +trace prints every register access
+
+  // ERRORS AND RANDOM NUMBERS
+  function automatic void fail(string message);
+    errors++;
+    $display("ERROR cycle %0d: %s", cycle, message);
+    if (errors >= MAX_ERRORS) begin
+      $display("BENCH FAIL: %0d errors, stopped", errors);
+      $finish;
+    end
+  endfunction
+
+  function automatic int unsigned random_word();
+    random_state = xorshift(random_state);
+    return random_state;
+  endfunction
+
+  function automatic bit chance(int percent);
+    return int'(random_word() % 100) < percent;
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'(random_word() % 32'(high - low + 1));
+  endfunction
+
+  // CLOCK
+  initial begin
+    real high_ns;
+    real low_ns;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    high_ns = $floor(period_ns * 500.0) / 1000.0;
+    low_ns = $floor((period_ns - high_ns) * 1000.0 + 0.5) / 1000.0;
+    clock_ns = high_ns + low_ns;
+    forever begin
+      #(low_ns) clk = 1'b1;
+      #(high_ns) clk = 1'b0;
+    end
+  end
+
+  // SYNCHRONIZED RESETS AS THE BLOCK SEES THEM
+  // Two flops on clk for each pin, like the block's synchronizers, so that a
+  // check can name the cycle in which a reset acts.
+  logic core_sync0 = 1'b0;
+  logic core_rst = 1'b0;
+  logic reg_sync0 = 1'b0;
+  logic reg_rst = 1'b0;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    core_sync0 <= !core_rst_n;
+    core_rst <= core_sync0;
+    reg_sync0 <= !reg_rst_n;
+    reg_rst <= reg_sync0;
+  end
+
+  // Every output comes from a flop, so none may change between clk edges.
+  always @(dma_tready or srch_tready or res_tvalid or res_tdata or res_tlast or res_tuser or csr_awready
+           or csr_wready or csr_arready or csr_bvalid or csr_rvalid or csr_rdata or irq or reg_clk_phase
+           or mbist_done or mbist_fail) begin
+    if (armed && clk !== 1'b1)
+      fail("an output changed between clk edges");
+  end
+
+  // REQUESTS FROM THE TEST
+  // A test sets these between falling edges, and the next falling edge takes
+  // them, so that pins change at a cycle the bench knows.
+  int     core_reset_request = -1;       // cycles from the next falling edge
+  int     reg_reset_request = -1;
+  int     core_reset_length = 8;
+  int     reg_reset_length = 8;
+  int     dma_release_request = -1;
+  bit     result_release_request = 1'b0;
+  bit     mbist_request = 1'b0;
+  longint core_reset_at = NEVER;
+  longint reg_reset_at = NEVER;
+  longint dma_release_at = NEVER;
+  int     core_hold = 0;
+  int     reg_hold = 0;
+
+  // RESET TRACKING
+  bit     core_rst_seen = 1'b0;
+  bit     reg_rst_seen = 1'b0;
+  bit     both_previous = 1'b0;
+  longint core_assert_cycle = -NEVER;
+  longint core_release_cycle = -NEVER;
+  longint reg_release_cycle = -NEVER;
+  longint mbist_mode_cycle = -NEVER;
+  bit     mbist_mode_seen = 1'b0;
+
+  // LIST UNDER TEST
+  int          list_count = 0;
+  int          list_kernels = 6;
+  logic [31:0] list_anchors_value = 32'd5;
+  logic [31:0] list_count_value = 32'd1;
+  logic [31:0] list_slot0 = 32'h7654_3210;
+  logic [31:0] list_slot1 = 32'h0000_BA98;
+  logic [31:0] list_kg_scale = 32'h8000;
+  logic [31:0] list_cls_scale = 32'h8000;
+  logic [31:0] list_box_scale = 32'h8000;
+  int          dma_target_beats = TEMPLATE_BEATS;
+  int          result_target_beats = 570;
+  bit          stream_open = 1'b0;        // a start was accepted since the last core reset
+  bit          list_running = 1'b0;       // BUSY is 1
+  bit          list_unknown = 1'b0;       // a register reset cut a start, and the test resolves it
+  longint      list_start_cycle = -NEVER;
+  longint      list_stop_cycle = -NEVER;
+  int          targets_completed = 0;
+  longint      last_done_cycle = -NEVER;
+  longint      first_template_cycle = -NEVER;
+  longint      last_result_cycle = -NEVER;
+  real         first_result_ns = 0.0;
+  real         last_result_ns = 0.0;
+  int          template_count [MAX_TARGETS];
+  int          weight_count [MAX_TARGETS];
+  int          result_count [MAX_TARGETS];
+  longint      weight_first_cycle [MAX_TARGETS];
+  longint      result_first_cycle [MAX_TARGETS];
+
+  // INTERRUPT MODEL
+  // For each IRQ_STATUS bit the bench keeps the cycle of its last event and of
+  // its last clear, and derives whether the bit may be set and whether it must.
+  longint     event_cycle [5];
+  longint     clear_cycle [5];
+  longint     epoch_possible = -NEVER;    // events before this were dropped by a register reset
+  longint     epoch_certain = -NEVER;
+  bit         event_cut [5];              // a core reset came before the event was surely taken
+  logic [4:0] enable_now = '0;
+  logic [4:0] enable_before = '0;
+  longint     enable_cycle = -NEVER;
+  bit         irq_seen = 1'b0;
+
+  // REGISTER MODEL
+  logic [31:0] register_value [14];
+
+  // BIST EXPECTATION
+  logic [13:0] bist_expect_mask = '0;
+  longint      bist_done_cycle = NEVER;
+  bit          bist_done_seen = 1'b0;
+
+  // AXI4-LITE MASTER
+  // Requests wait in rings of 256 and are numbered by tickets. The master
+  // samples the port at the end of a clk cycle in which reg_clk_phase is high and
+  // drives its next values in the middle of the following cycle, so it moves
+  // exactly as a master on reg_clk would.
+  logic [11:0] write_addr [256];
+  logic [31:0] write_data [256];
+  logic [3:0]  write_strb [256];
+  int          write_aw_delay [256];
+  int          write_w_delay [256];
+  longint      write_aw_cycle [256];
+  longint      write_w_cycle [256];
+  longint      write_rise_cycle [256];
+  bit          write_dropped [256];
+  int          writes_issued = 0;
+  int          aw_next = 0;
+  int          w_next = 0;
+  int          b_next = 0;
+  bit          aw_on = 1'b0;
+  bit          w_on = 1'b0;
+  int          aw_wait = 0;
+  int          w_wait = 0;
+  bit          b_risen = 1'b0;
+
+  logic [11:0] read_addr [256];
+  int          read_delay [256];
+  longint      read_ar_cycle [256];
+  longint      read_rise_cycle [256];
+  logic [63:0] read_expect_ar [256];
+  logic [63:0] read_expect_rise [256];
+  logic [31:0] read_data [256];
+  bit          read_dropped [256];
+  int          reads_issued = 0;
+  int          ar_next = 0;
+  int          r_next = 0;
+  bit          ar_on = 1'b0;
+  int          ar_wait = 0;
+  bit          r_risen = 1'b0;
+
+  int          bready_percent = 100;
+  int          rready_percent = 100;
+  bit          master_in_reset = 1'b0;
+  bit          staged = 1'b0;
+  logic        staged_awvalid;
+  logic        staged_wvalid;
+  logic        staged_arvalid;
+  logic        staged_bready;
+  logic        staged_rready;
+  logic [11:0] staged_awaddr;
+  logic [11:0] staged_araddr;
+  logic [31:0] staged_wdata;
+  logic [3:0]  staged_wstrb;
+  bit          b_waiting = 1'b0;
+  bit          r_waiting = 1'b0;
+  logic [1:0]  bresp_held;
+  logic [33:0] rdata_held;
+  longint      last_reg_edge = -NEVER;
+  bit          last_reg_edge_saw_reset = 1'b0;
+  bit          reset_at_coming_edge = 1'b0;
+  bit          phase_previous = 1'b0;
+  bit          unexpected_b_reported = 1'b0;
+  bit          unexpected_r_reported = 1'b0;
+  logic [40:0] csr_outputs_previous;
+  event        master_step;               // a sample of the register port
+  event        irq_change;
+  event        tick;                      // end of the work at each falling edge
+
+  // SOURCES AND SINK
+  logic [127:0] dma_beats [$];
+  bit           dma_flags [$];            // TLAST as driven
+  int           dma_position = 0;
+  int           dma_stop_at = NO_STOP;    // the source waits before this beat
+  bit           dma_fire = 1'b0;
+  bit           dma_enable = 1'b0;
+  bit           dma_reload = 1'b0;
+  int           dma_gap_percent = 0;
+  longint       dma_last_accept = -NEVER;
+
+  logic [127:0] search_beats [$];
+  bit           search_flags [$];
+  int           search_position = 0;
+  int           search_stop_at = NO_STOP;
+  bit           search_fire = 1'b0;
+  bit           search_enable = 1'b0;
+  bit           search_reload = 1'b0;
+  int           search_gap_percent = 0;
+
+  logic [76:0]  result_beats [$];         // {tuser, tlast, tkeep, tdata}
+  logic [76:0]  list_results [$];         // every result beat of the list, for a restart
+  int           result_position = 0;
+  int           result_stop_at = NO_STOP; // the sink holds res_tready low at this beat
+  int           ready_percent = 100;
+  int           stall_per_million = 0;    // chance of a long stall in a cycle
+  int           stall_max = 0;
+  int           stall_left = 0;
+  bit           result_waiting = 1'b0;
+  logic [76:0]  result_held;
+  int           first_beats_checked = 0;
+
+  // INTERRUPT MODEL FUNCTIONS
+  function automatic void irq_event(int b, longint when);
+    event_cycle[b] = when;
+    event_cut[b] = 1'b0;
+  endfunction
+
+  function automatic bit bit_possible(int b, longint t);
+    longint e = event_cycle[b];
+    if (e < epoch_possible || e > t)
+      return 1'b0;
+    return (e + EVENT_LATENCY >= clear_cycle[b]) || (t <= clear_cycle[b]);
+  endfunction
+
+  function automatic bit bit_certain(int b, longint t);
+    longint e = event_cycle[b];
+    if (e < epoch_certain || e <= clear_cycle[b] || t <= e + EVENT_LATENCY)
+      return 1'b0;
+    return !event_cut[b];
+  endfunction
+
+  function automatic void reset_irq_model(longint when);
+    for (int b = 0; b < 5; b++) begin
+      event_cycle[b] = -NEVER;
+      clear_cycle[b] = when;
+    end
+    enable_before = enable_now;
+    enable_now = '0;
+    enable_cycle = when;
+    epoch_possible = NEVER;
+    epoch_certain = NEVER;
+  endfunction
+
+  function automatic void check_irq();
+    bit may = 1'b0;
+    bit must = 1'b0;
+    for (int b = 0; b < 5; b++) begin
+      bit enable_may = enable_now[b] || (cycle <= enable_cycle + IRQ_LAG && enable_before[b]);
+      bit enable_must = enable_now[b] && cycle > enable_cycle + IRQ_LAG;
+      bit status_may = bit_possible(b, cycle)
+                    || (cycle <= clear_cycle[b] + IRQ_LAG && bit_possible(b, clear_cycle[b]));
+      bit status_must = bit_certain(b, cycle - IRQ_LAG);
+      may |= enable_may && status_may;
+      must |= enable_must && status_must;
+    end
+    if (irq && !may)
+      fail("irq is high with no enabled IRQ_STATUS bit that can be set");
+    if (!irq && must)
+      fail("irq is low although an enabled IRQ_STATUS bit must be set");
+  endfunction
+
+  // REGISTER MODEL FUNCTIONS
+  function automatic void reset_registers();
+    register_value[0]  = 32'h5250_4E01;
+    register_value[1]  = 32'h0000_0CD0;
+    register_value[2]  = 32'h0;
+    register_value[3]  = 32'h0;
+    register_value[4]  = 32'h0;
+    register_value[5]  = 32'h0;
+    register_value[6]  = 32'h5;
+    register_value[7]  = 32'h1;
+    register_value[8]  = 32'h7654_3210;
+    register_value[9]  = 32'h0000_BA98;
+    register_value[10] = 32'h0000_8000;
+    register_value[11] = 32'h0000_8000;
+    register_value[12] = 32'h0000_8000;
+    register_value[13] = 32'h0;
+  endfunction
+
+  function automatic logic [31:0] merge_bytes(logic [31:0] old, logic [31:0] data, logic [3:0] strb);
+    logic [31:0] merged = old;
+    for (int i = 0; i < 4; i++)
+      if (strb[i])
+        merged[8 * i +: 8] = data[8 * i +: 8];
+    return merged;
+  endfunction
+
+  function automatic bit listed(logic [11:0] addr);
+    return addr[11:2] <= 10'd13;
+  endfunction
+
+  function automatic bit is_start(int ticket);
+    int slot = ticket % 256;
+    return write_addr[slot][11:2] == ADDR_CTRL[11:2] && write_strb[slot][0] && write_data[slot][0];
+  endfunction
+
+  // Expected value of a register read at cycle t, as {care, value}: the bits in
+  // care must equal value.
+  function automatic logic [63:0] register_snapshot(logic [11:0] addr, longint t);
+    logic [31:0] value = '0;
+    logic [31:0] care = '1;
+    int index = int'(addr[11:2]);
+    if (index > 13)
+      return {care, value};
+    case (index)
+      1: begin
+        value = 32'h0000_0CD0 | 32'(kg_channels);
+        if (kg_channels == 0)
+          care = ~32'h3;
+      end
+      3: begin
+        bit busy_one = list_running && !list_unknown && t > list_start_cycle + 2;
+        bit busy_zero = !list_running && !list_unknown && t > list_stop_cycle + EVENT_LATENCY
+                     && t > list_start_cycle + EVENT_LATENCY;
+        int oldest = targets_completed;
+        care = 32'hFF00_FC0F;
+        if (busy_one)
+          value[0] = 1'b1;
+        else if (busy_zero)
+          care[9:4] = '1;
+        else
+          care[0] = 1'b0;
+        if (!list_unknown && t > last_done_cycle + EVENT_LATENCY && t > list_start_cycle + EVENT_LATENCY
+            && t > core_assert_cycle + EVENT_LATENCY) begin
+          care[23:16] = '1;
+          value[23:16] = 8'(targets_completed);
+        end
+        if (busy_one && t > last_done_cycle + EVENT_LATENCY && oldest < list_count) begin
+          care[7:4] = '1;
+          value[7:4] = 4'(oldest);
+          if (template_count[oldest] < TEMPLATE_BEATS && t > list_start_cycle + EVENT_LATENCY) begin
+            care[9:8] = '1;
+            value[9:8] = 2'd0;
+          end else if (t > weight_first_cycle[oldest] + EVENT_LATENCY
+                       && weight_count[oldest] < dma_target_beats - TEMPLATE_BEATS) begin
+            care[9:8] = '1;
+            value[9:8] = 2'd1;
+          end else if (t > result_first_cycle[oldest] + EVENT_LATENCY) begin
+            care[9:8] = '1;
+            value[9:8] = 2'd2;
+          end
+        end
+      end
+      4: begin
+        care = 32'hFFFF_FFE0;
+        for (int b = 0; b < 5; b++) begin
+          if (bit_certain(b, t)) begin
+            care[b] = 1'b1;
+            value[b] = 1'b1;
+          end else if (!bit_possible(b, t)) begin
+            care[b] = 1'b1;
+          end
+        end
+      end
+      13: begin
+        if (!mbist_mode_seen) begin
+          value = '0;
+        end else if (bist_done_seen && t > bist_done_cycle + EVENT_LATENCY) begin
+          value = {15'd0, 1'b1, 2'b00, bist_expect_mask};
+        end else begin
+          care = ~{18'd0, bist_expect_mask};
+          if (bist_done_seen)
+            care[16] = 1'b0;
+        end
+      end
+      default:
+        value = register_value[index];
+    endcase
+    return {care, value};
+  endfunction
+
+  // A START write: cancelled by a core reset, refused while a list runs, or taken.
+  function automatic void start_effect(int ticket, longint when);
+    int slot = ticket % 256;
+    longint held = (write_aw_cycle[slot] > write_w_cycle[slot]) ? write_aw_cycle[slot] : write_w_cycle[slot];
+    if (core_rst || core_assert_cycle >= held - 2) begin
+      return;
+    end
+    if (list_running || list_unknown) begin
+      irq_event(START_ERR, when);
+      return;
+    end
+    list_running = 1'b1;
+    list_start_cycle = when;
+    last_done_cycle = -NEVER;
+    if (register_value[6] != list_anchors_value || register_value[7] != list_count_value
+        || register_value[8] != list_slot0 || register_value[9] != list_slot1
+        || register_value[10] != list_kg_scale || register_value[11] != list_cls_scale
+        || register_value[12] != list_box_scale)
+      fail("bench: the registers at START differ from the list on the sources");
+  endfunction
+
+  // Effect of a write, at the reg_clk edge at which its response rises.
+  function automatic void register_write(int ticket, longint when);
+    int slot = ticket % 256;
+    logic [31:0] data = write_data[slot];
+    logic [3:0] strb = write_strb[slot];
+    int index = int'(write_addr[slot][11:2]);
+    case (index)
+      2:
+        if (strb[0] && data[0])
+          start_effect(ticket, when);
+      4:
+        for (int b = 0; b < 5; b++)
+          if (strb[0] && data[b])
+            clear_cycle[b] = when;
+      5: begin
+        enable_before = enable_now;
+        if (strb[0])
+          enable_now = data[4:0];
+        enable_cycle = when;
+        register_value[5] = {27'd0, enable_now};
+      end
+      6:
+        if (strb[0])
+          register_value[6] = (data[2:0] == 3'd0) ? 32'd1 : (data[2:0] > 3'd5) ? 32'd5 : {29'd0, data[2:0]};
+      7:
+        if (strb[0])
+          register_value[7] = (data[3:0] == 4'd0) ? 32'd1 : (data[3:0] > 4'd12) ? 32'd12 : {28'd0, data[3:0]};
+      8:
+        register_value[8] = merge_bytes(register_value[8], data, strb);
+      9:
+        register_value[9] = merge_bytes(register_value[9], data, strb) & 32'h0000_FFFF;
+      10, 11, 12:
+        register_value[index] = merge_bytes(register_value[index], data, strb) & 32'h000F_FFFF;
+      default: ;
+    endcase
+  endfunction
+
+  function automatic void clear_progress();
+    targets_completed = 0;
+    for (int i = 0; i < MAX_TARGETS; i++) begin
+      template_count[i] = 0;
+      weight_count[i] = 0;
+      result_count[i] = 0;
+      weight_first_cycle[i] = NEVER;
+      result_first_cycle[i] = NEVER;
+    end
+  endfunction
+
+  // MASTER STEP
+  function automatic void abort_requests(longint coming);
+    for (int t = b_next; t < writes_issued; t++) begin
+      int slot = t % 256;
+      write_dropped[slot] = 1'b1;
+      if (is_start(t) && !(t == b_next && b_risen) && write_aw_cycle[slot] < coming
+          && write_w_cycle[slot] < coming && !core_rst)
+        list_unknown = 1'b1;
+    end
+    for (int t = r_next; t < reads_issued; t++)
+      read_dropped[t % 256] = 1'b1;
+    b_next = writes_issued;
+    aw_next = writes_issued;
+    w_next = writes_issued;
+    r_next = reads_issued;
+    ar_next = reads_issued;
+    aw_on = 1'b0;
+    w_on = 1'b0;
+    ar_on = 1'b0;
+    aw_wait = 0;
+    w_wait = 0;
+    ar_wait = 0;
+    b_risen = 1'b0;
+    r_risen = 1'b0;
+  endfunction
+
+  function automatic void complete_read(int ticket);
+    int slot = ticket % 256;
+    logic [63:0] at_ar = read_expect_ar[slot];
+    logic [63:0] at_rise = read_expect_rise[slot];
+    logic [31:0] care = at_ar[63:32] & at_rise[63:32] & ~(at_ar[31:0] ^ at_rise[31:0]);
+    logic [1:0] resp = listed(read_addr[slot]) ? OKAY : SLVERR;
+    read_data[slot] = csr_rdata;
+    if (trace)
+      $display("cycle %0d: read 0x%03h = 0x%08h (%0d), accepted %0d, risen %0d", cycle, read_addr[slot], csr_rdata,
+               csr_rresp, read_ar_cycle[slot], read_rise_cycle[slot]);
+    if (csr_rresp !== resp)
+      fail($sformatf("read of 0x%03h answered %0d, expected %0d", read_addr[slot], csr_rresp, resp));
+    if (((csr_rdata ^ at_rise[31:0]) & care) != 0)
+      fail($sformatf("read of 0x%03h returned 0x%08h, expected 0x%08h in bits 0x%08h",
+                     read_addr[slot], csr_rdata, at_rise[31:0], care));
+  endfunction
+
+  function automatic void step_master();
+    longint coming = cycle + 1;
+    int b_before = b_next;
+    if (staged) begin
+      csr_awvalid = staged_awvalid;
+      csr_awaddr = staged_awaddr;
+      csr_wvalid = staged_wvalid;
+      csr_wdata = staged_wdata;
+      csr_wstrb = staged_wstrb;
+      csr_arvalid = staged_arvalid;
+      csr_araddr = staged_araddr;
+      csr_bready = staged_bready;
+      csr_rready = staged_rready;
+      staged = 1'b0;
+    end
+    if (!reg_clk_phase)
+      return;
+    -> master_step;
+
+    // RESPONSES
+    if (b_waiting && !reg_rst && !last_reg_edge_saw_reset && (!csr_bvalid || csr_bresp !== bresp_held))
+      fail("write response withdrawn or changed before it was accepted");
+    if (r_waiting && !reg_rst && !last_reg_edge_saw_reset
+        && (!csr_rvalid || {csr_rresp, csr_rdata} !== rdata_held))
+      fail("read response withdrawn or changed before it was accepted");
+
+    if (csr_rvalid) begin
+      if (r_next >= ar_next) begin
+        if (!unexpected_r_reported)
+          fail("read response with no read outstanding");
+        unexpected_r_reported = 1'b1;
+      end else begin
+        int slot = r_next % 256;
+        if (!r_risen) begin
+          r_risen = 1'b1;
+          read_rise_cycle[slot] = last_reg_edge;
+          read_expect_rise[slot] = register_snapshot(read_addr[slot], last_reg_edge);
+        end
+        if (csr_rready) begin
+          complete_read(r_next);
+          r_next++;
+          r_risen = 1'b0;
+        end
+      end
+    end else begin
+      unexpected_r_reported = 1'b0;
+    end
+
+    if (csr_bvalid) begin
+      if (b_next >= aw_next || b_next >= w_next) begin
+        if (!unexpected_b_reported)
+          fail("write response with no complete write outstanding");
+        unexpected_b_reported = 1'b1;
+      end else begin
+        int slot = b_next % 256;
+        if (!b_risen) begin
+          longint held = (write_aw_cycle[slot] > write_w_cycle[slot]) ? write_aw_cycle[slot] : write_w_cycle[slot];
+          b_risen = 1'b1;
+          write_rise_cycle[slot] = last_reg_edge;
+          if (last_reg_edge <= held)
+            fail($sformatf("write response to 0x%03h rose before its address and data were held", write_addr[slot]));
+          else if (!is_start(b_next) && last_reg_edge > held + 2)
+            fail($sformatf("write to 0x%03h answered %0d cycles after its address and data were held",
+                           write_addr[slot], last_reg_edge - held));
+          register_write(b_next, last_reg_edge);
+          if (trace)
+            $display("cycle %0d: write 0x%03h = 0x%08h strobes %b, held %0d, answered %0d", cycle, write_addr[slot],
+                     write_data[slot], write_strb[slot], held, last_reg_edge);
+        end
+        if (csr_bready) begin
+          logic [1:0] resp = listed(write_addr[slot]) ? OKAY : SLVERR;
+          if (csr_bresp !== resp)
+            fail($sformatf("write to 0x%03h answered %0d, expected %0d", write_addr[slot], csr_bresp, resp));
+          b_next++;
+          b_risen = 1'b0;
+        end
+      end
+    end else begin
+      unexpected_b_reported = 1'b0;
+    end
+
+    // REQUESTS
+    if (csr_awvalid && csr_awready) begin
+      if (b_before < aw_next)
+        fail("write address accepted before the response of the last write was accepted");
+      write_aw_cycle[aw_next % 256] = coming;
+      aw_next++;
+      aw_on = 1'b0;
+    end
+    if (csr_wvalid && csr_wready) begin
+      if (csr_bvalid)
+        fail("write data accepted while a write response is open");
+      if (is_start(w_next) && !core_rst && !reg_rst)
+        stream_open = 1'b1;
+      write_w_cycle[w_next % 256] = coming;
+      w_next++;
+      w_on = 1'b0;
+    end
+
+    // A START held while no list runs can be taken before its response rises,
+    // so the progress of the new list is counted from here.
+    if (b_next < aw_next && b_next < w_next && !b_risen && is_start(b_next) && !list_running && !list_unknown
+        && (write_aw_cycle[b_next % 256] == coming || write_w_cycle[b_next % 256] == coming)) begin
+      clear_progress();
+      first_template_cycle = NEVER;
+    end
+    if (csr_arvalid && csr_arready) begin
+      read_ar_cycle[ar_next % 256] = coming;
+      read_expect_ar[ar_next % 256] = register_snapshot(read_addr[ar_next % 256], coming);
+      ar_next++;
+      ar_on = 1'b0;
+    end
+
+    // RESET
+    // The coming reg_clk edge sees the synchronized register reset, so anything
+    // handed over at it is dropped, the register file returns to its reset values
+    // and the interrupt state is cleared.
+    reset_at_coming_edge = reg_rst;
+    if (reg_rst) begin
+      if (!master_in_reset) begin
+        abort_requests(coming);
+        reset_registers();
+        reset_irq_model(coming);
+      end
+      master_in_reset = 1'b1;
+    end else begin
+      master_in_reset = 1'b0;
+    end
+
+    // NEXT VALUES
+    if (!master_in_reset && reg_rst_n) begin
+      if (!aw_on && aw_next < writes_issued) begin
+        if (aw_wait >= write_aw_delay[aw_next % 256]) begin
+          aw_on = 1'b1;
+          aw_wait = 0;
+        end else begin
+          aw_wait++;
+        end
+      end
+      if (!w_on && w_next < writes_issued) begin
+        if (w_wait >= write_w_delay[w_next % 256]) begin
+          w_on = 1'b1;
+          w_wait = 0;
+        end else begin
+          w_wait++;
+        end
+      end
+      if (!ar_on && ar_next < reads_issued) begin
+        if (ar_wait >= read_delay[ar_next % 256]) begin
+          ar_on = 1'b1;
+          ar_wait = 0;
+        end else begin
+          ar_wait++;
+        end
+      end
+    end
+    staged_awvalid = aw_on;
+    staged_awaddr = write_addr[aw_next % 256];
+    staged_wvalid = w_on;
+    staged_wdata = write_data[w_next % 256];
+    staged_wstrb = write_strb[w_next % 256];
+    staged_arvalid = ar_on;
+    staged_araddr = read_addr[ar_next % 256];
+    staged_bready = !master_in_reset && chance(bready_percent);
+    staged_rready = !master_in_reset && chance(rready_percent);
+    staged = 1'b1;
+
+    b_waiting = csr_bvalid && !csr_bready && b_risen;
+    r_waiting = csr_rvalid && !csr_rready && r_risen;
+    bresp_held = csr_bresp;
+    rdata_held = {csr_rresp, csr_rdata};
+  endfunction
+
+  // DMA SOURCE
+  function automatic void dma_accepted(int position, longint when);
+    int target = position / dma_target_beats;
+    int offset = position % dma_target_beats;
+    bit last = offset == TEMPLATE_BEATS - 1 || offset == dma_target_beats - 1;
+    if (dma_flags[position] != last)
+      irq_event(DMA_LAST_ERR, when);
+    if (offset < TEMPLATE_BEATS) begin
+      template_count[target]++;
+    end else begin
+      if (weight_count[target] == 0)
+        weight_first_cycle[target] = when;
+      weight_count[target]++;
+    end
+    if (position == 0)
+      first_template_cycle = when;
+    dma_last_accept = when;
+  endfunction
+
+  function automatic void step_dma();
+    if (dma_fire) begin
+      if (dma_position >= dma_beats.size())
+        fail("DMA beat accepted beyond the packets of the list");
+      else
+        dma_accepted(dma_position, cycle);
+      dma_position++;
+    end
+    if (dma_reload) begin
+      dma_position = 0;
+      dma_tvalid = 1'b0;
+      dma_reload = 1'b0;
+    end else if (!dma_tvalid || dma_fire) begin
+      if (!dma_enable || dma_position >= dma_stop_at || chance(dma_gap_percent)) begin
+        dma_tvalid = 1'b0;
+      end else if (dma_position < dma_beats.size()) begin
+        dma_tvalid = 1'b1;
+        dma_tdata = dma_beats[dma_position];
+        dma_tlast = dma_flags[dma_position];
+      end else begin
+        dma_tvalid = 1'b1;
+        dma_tdata = {random_word(), random_word(), random_word(), random_word()};
+        dma_tlast = 1'b0;
+      end
+    end
+    dma_fire = dma_tvalid && dma_tready;
+  endfunction
+
+  // SEARCH SOURCE
+  function automatic void step_search();
+    if (search_fire) begin
+      if (search_position >= search_beats.size())
+        fail("search beat accepted beyond the packets of the list");
+      else
+        if (search_flags[search_position] != (search_position % SEARCH_BEATS == SEARCH_BEATS - 1))
+          irq_event(SRCH_LAST_ERR, cycle);
+      search_position++;
+    end
+    if (search_reload) begin
+      search_position = 0;
+      srch_tvalid = 1'b0;
+      search_reload = 1'b0;
+    end else if (!srch_tvalid || search_fire) begin
+      if (!search_enable || search_position >= search_stop_at || chance(search_gap_percent)) begin
+        srch_tvalid = 1'b0;
+      end else if (search_position < search_beats.size()) begin
+        srch_tvalid = 1'b1;
+        srch_tdata = search_beats[search_position];
+        srch_tlast = search_flags[search_position];
+      end else begin
+        srch_tvalid = 1'b1;
+        srch_tdata = {random_word(), random_word(), random_word(), random_word()};
+        srch_tlast = 1'b0;
+      end
+    end
+    search_fire = srch_tvalid && srch_tready;
+  endfunction
+
+  // RESULT SINK
+  function automatic void result_accepted(logic [76:0] beat, longint when);
+    logic [76:0] expected;
+    int target;
+    int offset;
+    if (result_beats.size() == 0)
+      return;
+    expected = result_beats.pop_front();
+    target = result_position / result_target_beats;
+    offset = result_position % result_target_beats;
+    if (beat !== expected) begin
+      int line = offset / 5;
+      fail($sformatf("target %0d result beat %0d (y %0d, k %0d, part %0d): %020h, expected %020h",
+                     target, offset, line / list_kernels, line % list_kernels, offset % 5, beat, expected));
+    end else if (offset < 5) begin
+      first_beats_checked++;
+    end
+    if (offset == 0) begin
+      result_first_cycle[target] = when;
+      if (target == 0)
+        first_result_ns = $realtime;
+    end
+    result_count[target]++;
+    result_position++;
+    last_result_cycle = when;
+    last_result_ns = $realtime;
+    if (expected[72]) begin
+      targets_completed++;
+      last_done_cycle = when;
+      irq_event(TARGET_DONE, when);
+      if (targets_completed == list_count) begin
+        irq_event(LIST_DONE, when);
+        list_running = 1'b0;
+        list_stop_cycle = when;
+      end
+    end
+  endfunction
+
+  function automatic void step_results();
+    logic [76:0] beat = {res_tuser, res_tlast, res_tkeep, res_tdata};
+    if (result_waiting && !core_rst && (!res_tvalid || beat !== result_held))
+      fail("result beat withdrawn or changed before it was accepted");
+    if (res_tvalid && result_beats.size() == 0)
+      fail($sformatf("res_tvalid is high with no result beat expected: %020h, last beat accepted at cycle %0d",
+                     beat, last_result_cycle));
+    if (result_position >= result_stop_at) begin
+      res_tready = 1'b0;
+    end else if (stall_left > 0) begin
+      res_tready = 1'b0;
+      stall_left--;
+    end else if (stall_per_million > 0 && int'(random_word() % 1000000) < stall_per_million) begin
+      res_tready = 1'b0;
+      stall_left = random_range(1, stall_max);
+    end else begin
+      res_tready = chance(ready_percent);
+    end
+    if (res_tvalid && res_tready)
+      result_accepted(beat, cycle + 1);
+    result_waiting = res_tvalid && !res_tready;
+    result_held = beat;
+  endfunction
+
+  // PORT CHECKS
+  function automatic void check_ports();
+    bit both = core_rst && reg_rst;
+    logic [40:0] csr_outputs = {csr_bvalid, csr_bresp, csr_rvalid, csr_rresp, csr_rdata, irq, csr_awready,
+                                csr_wready, csr_arready};
+
+    if ($isunknown({dma_tready, srch_tready, res_tvalid, csr_awready, csr_wready, csr_arready, csr_bvalid,
+                    csr_rvalid, reg_clk_phase, irq, mbist_done, mbist_fail}))
+      fail("a control output is unknown");
+
+    // Streams
+    if (core_rst && (dma_tready || srch_tready || res_tvalid))
+      fail("a stream handshake output is high while the core reset is asserted");
+    if (!stream_open && (dma_tready || srch_tready))
+      fail("a stream ready is high with no start accepted since the last core reset");
+    if (mbist_mode_seen && cycle > mbist_mode_cycle + 2 && (dma_tready || srch_tready))
+      fail("a stream ready is high in bist mode");
+
+    // Register port
+    if (last_reg_edge_saw_reset && (csr_awready || csr_wready || csr_arready || csr_bvalid || csr_rvalid || irq))
+      fail("a register port output is high after a reg_clk edge that saw the register reset");
+    if (csr_outputs !== csr_outputs_previous && !phase_previous)
+      fail("a register port output changed at a clk edge that is not a reg_clk edge");
+    csr_outputs_previous = csr_outputs;
+
+    // Register clock phase: high in every cycle while both resets are held and
+    // alternating otherwise. The first cycle after a release may be either.
+    if (both_previous && both) begin
+      if (!reg_clk_phase)
+        fail("reg_clk_phase low while both resets are asserted");
+    end else if (!both_previous) begin
+      if (reg_clk_phase == phase_previous)
+        fail("reg_clk_phase did not alternate");
+    end
+
+    // BIST
+    if (core_rst && cycle > core_assert_cycle && (mbist_done || mbist_fail))
+      fail("mbist_done or mbist_fail high during the core reset");
+    if (!mbist_mode_seen && (mbist_done || mbist_fail))
+      fail("mbist_done or mbist_fail high outside bist mode");
+    if (mbist_mode_seen && !core_rst && mbist_fail && bist_expect_mask == 0)
+      fail("mbist_fail high with no fault injected");
+    if (bist_done_seen && !core_rst && !mbist_done)
+      fail("mbist_done fell without a core reset");
+    if (bist_done_seen && !core_rst && mbist_fail != (bist_expect_mask != 0))
+      fail("mbist_fail does not match the injected fault after mbist_done");
+
+    if (!reg_rst && !last_reg_edge_saw_reset && !irq_write_open())
+      check_irq();
+  endfunction
+
+  // A write to CTRL, IRQ_STATUS or IRQ_ENABLE whose address and data are held
+  // may move irq at the edge where its response rises, which the master sees
+  // only at its next sample, so the irq check waits for that sample.
+  function automatic bit irq_write_open();
+    int slot = b_next % 256;
+    if (b_next >= aw_next || b_next >= w_next || b_risen)
+      return 1'b0;
+    return write_addr[slot][11:2] == ADDR_CTRL[11:2] || write_addr[slot][11:2] == ADDR_IRQ_STATUS[11:2]
+        || write_addr[slot][11:2] == ADDR_IRQ_ENABLE[11:2];
+  endfunction
+
+  // THE CYCLE
+  function automatic void take_requests();
+    if (core_reset_request >= 0) begin
+      core_reset_at = cycle + core_reset_request;
+      core_reset_request = -1;
+    end
+    if (reg_reset_request >= 0) begin
+      reg_reset_at = cycle + reg_reset_request;
+      reg_reset_request = -1;
+    end
+    if (dma_release_request >= 0) begin
+      dma_release_at = cycle + dma_release_request;
+      dma_release_request = -1;
+    end
+    if (cycle == dma_release_at)
+      dma_stop_at++;
+    if (result_release_request) begin
+      result_stop_at = NO_STOP;
+      result_release_request = 1'b0;
+    end
+    if (cycle == core_reset_at)
+      core_hold = core_reset_length;
+    if (cycle == reg_reset_at)
+      reg_hold = reg_reset_length;
+    core_rst_n = (core_hold == 0);
+    reg_rst_n = (reg_hold == 0);
+    if (core_hold > 0)
+      core_hold--;
+    if (reg_hold > 0)
+      reg_hold--;
+    mbist_mode = mbist_request;
+  endfunction
+
+  function automatic void track_resets();
+    bit both = core_rst && reg_rst;
+    if (phase_previous) begin
+      last_reg_edge = cycle;
+      last_reg_edge_saw_reset = reset_at_coming_edge;
+    end
+    both_reset_cycles = both ? both_reset_cycles + 1 : 0;
+    if (core_rst && !core_rst_seen) begin
+      core_assert_cycle = cycle;
+      for (int b = 0; b < 5; b++)
+        if (event_cycle[b] + EVENT_LATENCY >= cycle)
+          event_cut[b] = 1'b1;
+      stream_open = 1'b0;
+      list_running = 1'b0;
+      list_unknown = 1'b0;
+      list_stop_cycle = cycle;
+      targets_completed = 0;
+      result_beats.delete();
+      result_waiting = 1'b0;
+      bist_done_seen = 1'b0;
+      bist_done_cycle = NEVER;
+    end
+    if (!core_rst && core_rst_seen)
+      core_release_cycle = cycle;
+    if (!reg_rst && reg_rst_seen) begin
+      reg_release_cycle = cycle;
+      epoch_possible = cycle - 2;
+      epoch_certain = cycle + 2;
+    end
+    core_rst_seen = core_rst;
+    reg_rst_seen = reg_rst;
+    if (mbist_mode && !mbist_mode_seen)
+      mbist_mode_cycle = cycle;
+    mbist_mode_seen = mbist_mode;
+    if (!armed && both_reset_cycles >= 2) begin
+      armed = 1'b1;
+      reset_registers();
+      reset_irq_model(cycle);
+      epoch_possible = -NEVER;
+      epoch_certain = -NEVER;
+      csr_outputs_previous = {csr_bvalid, csr_bresp, csr_rvalid, csr_rresp, csr_rdata, irq, csr_awready,
+                              csr_wready, csr_arready};
+      phase_previous = reg_clk_phase;
+      both_previous = 1'b1;
+    end
+    if (armed && mbist_done && !bist_done_seen && !core_rst) begin
+      bist_done_seen = 1'b1;
+      bist_done_cycle = cycle;
+    end
+  endfunction
+
+  always @(negedge clk) begin
+    take_requests();
+    track_resets();
+    if (armed) begin
+      step_dma();
+      step_search();
+      step_results();
+      step_master();
+      check_ports();
+      if (irq != irq_seen)
+        -> irq_change;
+      irq_seen = irq;
+    end
+    both_previous = core_rst && reg_rst;
+    phase_previous = reg_clk_phase;
+    -> tick;
+  end
+
+  // REGISTER ACCESS
+  function automatic int write_post(logic [11:0] addr, logic [31:0] data, logic [3:0] strb = 4'hF,
+                                    int aw_delay = 0, int w_delay = 0);
+    int ticket = writes_issued;
+    int slot = ticket % 256;
+    write_addr[slot] = addr;
+    write_data[slot] = data;
+    write_strb[slot] = strb;
+    write_aw_delay[slot] = aw_delay;
+    write_w_delay[slot] = w_delay;
+    write_aw_cycle[slot] = NEVER;
+    write_w_cycle[slot] = NEVER;
+    write_rise_cycle[slot] = NEVER;
+    write_dropped[slot] = 1'b0;
+    writes_issued++;
+    return ticket;
+  endfunction
+
+  function automatic int read_post(logic [11:0] addr, int delay = 0);
+    int ticket = reads_issued;
+    int slot = ticket % 256;
+    read_addr[slot] = addr;
+    read_delay[slot] = delay;
+    read_rise_cycle[slot] = NEVER;
+    read_dropped[slot] = 1'b0;
+    reads_issued++;
+    return ticket;
+  endfunction
+
+  task automatic write_wait(int ticket);
+    while (b_next <= ticket)
+      @(master_step);
+  endtask
+
+  task automatic read_wait(int ticket);
+    while (r_next <= ticket)
+      @(master_step);
+  endtask
+
+  task automatic write_reg(logic [11:0] addr, logic [31:0] data, logic [3:0] strb = 4'hF,
+                           int aw_delay = 0, int w_delay = 0);
+    write_wait(write_post(addr, data, strb, aw_delay, w_delay));
+  endtask
+
+  task automatic read_reg(logic [11:0] addr, output logic [31:0] data, output bit dropped);
+    int ticket = read_post(addr);
+    read_wait(ticket);
+    data = read_data[ticket % 256];
+    dropped = read_dropped[ticket % 256];
+  endtask
+
+  task automatic check_register(logic [11:0] addr);
+    logic [31:0] value;
+    bit dropped;
+    read_reg(addr, value, dropped);
+    if (dropped)
+      fail($sformatf("read of 0x%03h dropped with no register reset", addr));
+  endtask
+
+  task automatic check_all_registers();
+    for (int a = 0; a <= 13; a++)
+      check_register(12'(4 * a));
+  endtask
+
+  task automatic read_value(logic [11:0] addr, output logic [31:0] value);
+    bit dropped;
+    read_reg(addr, value, dropped);
+    if (dropped)
+      fail($sformatf("read of 0x%03h dropped with no register reset", addr));
+  endtask
+
+  // WAITING
+  task automatic wait_cycles(int count);
+    if (count > 2) begin
+      #(real'(count - 1) * clock_ns - clock_ns / 4.0);
+      @(posedge clk);
+    end else begin
+      repeat (count) @(posedge clk);
+    end
+  endtask
+
+  // Waits until the list has ended and every result beat has arrived.
+  task automatic wait_for_list(int limit, string what);
+    longint deadline = cycle + limit;
+    while ((list_running || result_beats.size() != 0) && cycle < deadline)
+      wait_cycles(256);
+    if (list_running || result_beats.size() != 0)
+      fail($sformatf("%s: list not finished in %0d cycles, %0d result beats missing", what, limit,
+                     result_beats.size()));
+  endtask
+
+  task automatic check_irq_matches();
+    logic [31:0] status;
+    logic [31:0] enable;
+    wait_cycles(EVENT_LATENCY + IRQ_LAG);
+    read_value(ADDR_IRQ_STATUS, status);
+    read_value(ADDR_IRQ_ENABLE, enable);
+    wait_cycles(IRQ_LAG);
+    if (irq_seen != |(status[4:0] & enable[4:0]))
+      fail("irq does not equal IRQ_STATUS AND IRQ_ENABLE");
+  endtask
+
+  // Ends the list under test. With +done_reset=D the last result beat is held
+  // and released with a core reset whose pin falls D cycles later, so that the
+  // reset meets the done hand-over of the last target. The interrupt handler is
+  // stopped first, so it counts every target but the last. A start afterwards
+  // must still be taken.
+  int done_reset = -2;
+  bit list_cut = 1'b0;
+
+  task automatic end_list(int limit, string what);
+    longint deadline = cycle + limit;
+    int final_beat = result_target_beats * list_count - 1;
+    bit handler = isr_enable;
+    int checked;
+    list_cut = 1'b0;
+    if (done_reset < -1) begin
+      wait_for_list(limit, what);
+      return;
+    end
+    result_stop_at = final_beat;
+    while (!(result_position == final_beat && result_waiting) && cycle < deadline)
+      wait_cycles((result_position + 4 < final_beat) ? 256 : 1);
+    if (!(result_position == final_beat && result_waiting)) begin
+      fail($sformatf("%s: last result beat not offered in %0d cycles", what, limit));
+      return;
+    end
+    isr_enable = 1'b0;
+    core_reset_length = 8;
+    core_reset_request = done_reset + 1;
+    result_release_request = 1'b1;
+    while (!core_rst)
+      @(tick);
+    while (core_rst)
+      @(tick);
+    list_cut = 1'b1;
+    $display("done hand-over of the last target: core reset %0d cycles after its last result beat", done_reset);
+    check_irq_matches();
+    check_register(ADDR_STATUS);
+    write_reg(ADDR_IRQ_STATUS, 32'h1F);
+    write_config();
+    checked = first_beats_checked;
+    reload_list();
+    start_list();
+    deadline = cycle + 400;
+    while (template_count[0] == 0 && cycle < deadline)
+      wait_cycles(8);
+    if (template_count[0] == 0)
+      fail("no template beat taken after a start that followed the reset");
+    core_reset(8);
+    reload_list();
+    first_beats_checked = checked;
+    isr_enable = handler;
+  endtask
+
+  // INTERRUPT SERVICE
+  bit isr_enable = 1'b0;
+  int isr_target_done = 0;
+  int isr_list_done = 0;
+  int isr_errors_seen = 0;
+
+  initial begin
+    logic [31:0] status;
+    logic [31:0] progress;
+    bit dropped;
+    forever begin
+      while (!(isr_enable && irq_seen))
+        @(irq_change);
+      read_reg(ADDR_IRQ_STATUS, status, dropped);
+      if (!dropped) begin
+        isr_list_done += int'(status[LIST_DONE]);
+        isr_target_done += int'(status[TARGET_DONE]);
+        isr_errors_seen += int'(status[DMA_LAST_ERR]) + int'(status[SRCH_LAST_ERR]) + int'(status[START_ERR]);
+        if (status[LIST_DONE] && !status[TARGET_DONE])
+          fail("LIST_DONE set without TARGET_DONE");
+        if (status[TARGET_DONE])
+          read_reg(ADDR_STATUS, progress, dropped);
+        if (status[4:0] != 0)
+          write_reg(ADDR_IRQ_STATUS, {27'd0, status[4:0]});
+      end
+      wait_cycles(IRQ_LAG + 4);
+    end
+  end
+
+  // LISTS
+  function automatic void list_begin(int count, logic [31:0] anchors_value, logic [31:0] count_value,
+                                     logic [31:0] slot0, logic [31:0] slot1, logic [31:0] kg_scale,
+                                     logic [31:0] cls_scale, logic [31:0] box_scale);
+    logic [2:0] anchors_field = anchors_value[2:0];
+    int anchors = (anchors_field == 0) ? 1 : (anchors_field > 5) ? 5 : int'(anchors_field);
+    list_count = count;
+    list_kernels = 6 * anchors;
+    list_anchors_value = anchors;
+    list_count_value = (count_value[3:0] == 0) ? 1 : (count_value[3:0] > 12) ? 12 : {28'd0, count_value[3:0]};
+    list_slot0 = slot0;
+    list_slot1 = slot1 & 32'h0000_FFFF;
+    list_kg_scale = kg_scale & 32'h000F_FFFF;
+    list_cls_scale = cls_scale & 32'h000F_FFFF;
+    list_box_scale = box_scale & 32'h000F_FFFF;
+    dma_target_beats = TEMPLATE_BEATS + 2304 * list_kernels;
+    result_target_beats = 95 * list_kernels;
+    dma_beats.delete();
+    dma_flags.delete();
+    search_beats.delete();
+    search_flags.delete();
+    result_beats.delete();
+    list_results.delete();
+    result_position = 0;
+    first_beats_checked = 0;
+    if (int'(list_count_value) != count)
+      fail("bench: LIST_COUNT does not match the number of targets");
+  endfunction
+
+  function automatic void list_add_target(int index, int unsigned seed_template, int unsigned seed_weights,
+                                          int unsigned seed_search);
+    logic [63:0] slots = {list_slot1, list_slot0};
+    logic [3:0] slot = slots[4 * index +: 4];
+    int weight_beats = 2304 * list_kernels;
+    fill_template(seed_template);
+    fill_weights(seed_weights, list_kernels);
+    fill_search(seed_search);
+    generate_kernels(list_kernels, list_kg_scale);
+    correlate(list_kernels, list_cls_scale, list_box_scale);
+    for (int b = 0; b < TEMPLATE_BEATS; b++) begin
+      logic [127:0] beat;
+      for (int i = 0; i < 16; i++)
+        beat[8 * i +: 8] = template_data[16 * b + i][7:0];
+      dma_beats.push_back(beat);
+      dma_flags.push_back(b == TEMPLATE_BEATS - 1);
+    end
+
+    // Weight packet in stream order
+    begin
+      int unsigned step_offset [9] = '{0, 1, 2, 5, 4, 3, 6, 7, 8};
+      logic [127:0] beat = '0;
+      int p = 64 * list_kernels / kg_channels - 1;
+      int c = 0;
+      int step = 0;
+      int n = 0;
+      for (int b = 0; b < 16 * weight_beats; b++) begin
+        int unsigned index = FILTER_BYTES * (p * kg_channels + n) + 9 * c + step_offset[step];
+        beat[8 * b[3:0] +: 8] = weight_data[index][7:0];
+        if (b[3:0] == 4'hF) begin
+          dma_beats.push_back(beat);
+          dma_flags.push_back(b == 16 * weight_beats - 1);
+        end
+        n++;
+        if (n == kg_channels) begin
+          n = 0;
+          step++;
+          if (step == 9) begin
+            step = 0;
+            c++;
+            if (c == CHANNELS) begin
+              c = 0;
+              p--;
+            end
+          end
+        end
+      end
+    end
+
+    for (int b = 0; b < SEARCH_BEATS; b++) begin
+      logic [127:0] beat;
+      for (int i = 0; i < 16; i++)
+        beat[8 * i +: 8] = search_data[16 * b + i][7:0];
+      search_beats.push_back(beat);
+      search_flags.push_back(b == SEARCH_BEATS - 1);
+    end
+    for (int b = 0; b < result_target_beats; b++) begin
+      result_beats.push_back({slot, result_beat(b, list_kernels)});
+      list_results.push_back({slot, result_beat(b, list_kernels)});
+    end
+  endfunction
+
+  function automatic int unsigned nonzero_seed();
+    int unsigned seed = random_word();
+    return (seed == 0) ? 32'h1 : seed;
+  endfunction
+
+  task automatic hold_sources();
+    dma_enable = 1'b0;
+    search_enable = 1'b0;
+    wait_cycles(2);
+  endtask
+
+  task automatic release_sources();
+    dma_stop_at = NO_STOP;
+    search_stop_at = NO_STOP;
+    result_stop_at = NO_STOP;
+    dma_reload = 1'b1;
+    search_reload = 1'b1;
+    wait_cycles(2);
+    dma_enable = 1'b1;
+    search_enable = 1'b1;
+  endtask
+
+  task automatic write_config();
+    write_reg(ADDR_ANCHORS, list_anchors_value);
+    write_reg(ADDR_LIST_COUNT, list_count_value);
+    write_reg(ADDR_LIST_SLOT0, list_slot0);
+    write_reg(ADDR_LIST_SLOT1, list_slot1);
+    write_reg(ADDR_KG_SCALE, list_kg_scale);
+    write_reg(ADDR_CLS_SCALE, list_cls_scale);
+    write_reg(ADDR_BOX_SCALE, list_box_scale);
+  endtask
+
+  // A list of targets from the bench's generator, on the sources and in the registers.
+  task automatic load_list(int count, int anchors, logic [31:0] slot0, logic [31:0] slot1,
+                           logic [31:0] kg_scale, logic [31:0] cls_scale, logic [31:0] box_scale,
+                           bit configure = 1'b1);
+    hold_sources();
+    list_begin(count, anchors, count, slot0, slot1, kg_scale, cls_scale, box_scale);
+    for (int i = 0; i < count; i++)
+      list_add_target(i, nonzero_seed(), nonzero_seed(), nonzero_seed());
+    if (configure)
+      write_config();
+    release_sources();
+  endtask
+
+  // Puts the same list on the sources again, for a restart after a core reset.
+  task automatic reload_list();
+    hold_sources();
+    result_beats = list_results;
+    result_position = 0;
+    first_beats_checked = 0;
+    release_sources();
+  endtask
+
+  task automatic start_list();
+    write_wait(write_post(ADDR_CTRL, 32'h1));
+    if (!list_running)
+      fail("START was not taken");
+  endtask
+
+  // BRING-UP AND RESETS
+  task automatic power_up(int length);
+    logic [31:0] value;
+    core_reset_length = length;
+    reg_reset_length = length;
+    core_reset_request = 0;
+    reg_reset_request = 0;
+    while (!(armed))
+      @(tick);
+    while (!(!core_rst && !reg_rst))
+      @(tick);
+    wait_cycles(4);
+    read_value(ADDR_CONFIG, value);
+    kg_channels = int'(value[1:0]);
+    if (kg_channels < 1 || kg_channels > 3) begin
+      fail($sformatf("CONFIG reports N = %0d", kg_channels));
+      kg_channels = 2;
+    end
+    check_register(ADDR_CONFIG);
+  endtask
+
+  task automatic core_reset(int length, int delay = 0);
+    core_reset_length = length;
+    core_reset_request = delay;
+    while (!(core_rst))
+      @(tick);
+    while (!(!core_rst))
+      @(tick);
+  endtask
+
+  task automatic reg_reset(int length, int delay = 0);
+    reg_reset_length = length;
+    reg_reset_request = delay;
+    while (!(reg_rst))
+      @(tick);
+    while (!(!reg_rst))
+      @(tick);
+  endtask
+
+  task automatic finish_run();
+    wait_cycles(EVENT_LATENCY + IRQ_LAG + 8);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  endtask
+
+  task automatic expect_count(string what, int got, int expected);
+    if (got != expected)
+      fail($sformatf("%s: %0d, expected %0d", what, got, expected));
+  endtask
+
+  // TEST: SUSTAINED WORKLOAD
+  // One full-size target with the streams never held back. The time from the
+  // first template beat to the last result beat is the throughput figure, and
+  // the result beats bound the correlation window for power.
+  task automatic test_workload();
+    longint target_cycles;
+    power_up(10);
+    write_reg(ADDR_IRQ_ENABLE, 32'h1F);
+    isr_enable = 1'b1;
+    load_list(1, 5, 32'h7654_321A, 32'h0000_BA98, 32'h0005_0258, 32'h0000_9C40, 32'h0001_2EE0);
+    start_list();
+    while (list_running) begin
+      wait_cycles(100000);
+      check_register(ADDR_STATUS);
+    end
+    wait_for_list(1700000, "workload");
+    wait_cycles(EVENT_LATENCY + IRQ_LAG + 40);
+    check_register(ADDR_STATUS);
+    check_register(ADDR_IRQ_STATUS);
+    expect_count("targets done seen by the interrupt handler", isr_target_done, 1);
+    expect_count("lists done seen by the interrupt handler", isr_list_done, 1);
+    expect_count("first result beats checked", first_beats_checked, 5);
+    target_cycles = last_result_cycle - first_template_cycle;
+    $display("FIGURE target_cycles %0d", target_cycles);
+    $display("FIGURE corr_start_ns %0.1f", first_result_ns);
+    $display("FIGURE corr_end_ns %0.1f", last_result_ns);
+    if (target_cycles > TARGET_BOUND)
+      fail($sformatf("target took %0d cycles, above the bound of %0d", target_cycles, TARGET_BOUND));
+  endtask
+
+  // TEST: A LIST WITH THE INTERRUPT
+  task automatic test_list();
+    logic [31:0] value;
+    power_up(10);
+    write_reg(ADDR_IRQ_ENABLE, 32'h1F);
+    isr_enable = 1'b1;
+
+    // Two targets, edits while the first runs
+    load_list(2, 1, 32'h0000_00C5, 32'h0000_0000, 32'h0005_0258, 32'h0000_2EE0, 32'h0001_5DC0);
+    start_list();
+    while (!(template_count[0] == TEMPLATE_BEATS))
+      @(tick);
+    write_reg(ADDR_CTRL, 32'h1);
+    write_reg(ADDR_ANCHORS, 32'h3);
+    write_reg(ADDR_LIST_COUNT, 32'hC);
+    write_reg(ADDR_LIST_SLOT0, 32'h0000_0093);
+    write_reg(ADDR_LIST_SLOT1, 32'h0000_1234);
+    write_reg(ADDR_KG_SCALE, 32'h0004_04B0);
+    write_reg(ADDR_CLS_SCALE, 32'h0001_7530);
+    write_reg(ADDR_BOX_SCALE, 32'h0000_1F40);
+    for (int a = 6; a <= 12; a++)
+      check_register(12'(4 * a));
+    wait_for_list(700000, "first list");
+    wait_cycles(EVENT_LATENCY + IRQ_LAG + 40);
+    expect_count("targets done seen by the interrupt handler", isr_target_done, 2);
+    expect_count("lists done seen by the interrupt handler", isr_list_done, 1);
+    if (isr_errors_seen == 0)
+      fail("START while the list ran did not set START_ERR");
+    expect_count("first result beats checked", first_beats_checked, 10);
+
+    // Second list, with the edited slots and scales
+    load_list(1, 1, 32'h0000_0093, 32'h0000_1234, 32'h0004_04B0, 32'h0001_7530, 32'h0000_1F40, 1'b0);
+    write_reg(ADDR_ANCHORS, 32'h1);
+    write_reg(ADDR_LIST_COUNT, 32'h1);
+    start_list();
+    wait_for_list(400000, "second list");
+    wait_cycles(EVENT_LATENCY + IRQ_LAG + 40);
+    expect_count("targets done seen by the interrupt handler", isr_target_done, 3);
+    expect_count("lists done seen by the interrupt handler", isr_list_done, 2);
+    check_register(ADDR_STATUS);
+
+    // Start right after the list
+    reload_list();
+    start_list();
+    while (!(template_count[0] > 0))
+      @(tick);
+    core_reset(8);
+    wait_cycles(EVENT_LATENCY + 8);
+    check_register(ADDR_STATUS);
+    check_register(ADDR_IRQ_STATUS);
+    read_value(ADDR_STATUS, value);
+  endtask
+
+  // TEST: BACK-PRESSURE ON EVERY STREAM AND ON B AND R
+  bit traffic_on = 1'b0;
+
+  task automatic register_traffic();
+    logic [11:0] addresses [10] = '{ADDR_ID, ADDR_CONFIG, ADDR_STATUS, ADDR_IRQ_STATUS, ADDR_IRQ_ENABLE,
+                                    ADDR_LIST_SLOT1, ADDR_KG_SCALE, ADDR_BOX_SCALE, ADDR_MBIST_STATUS, 12'h044};
+    while (traffic_on) begin
+      int choice = random_range(0, 9);
+      if (choice < 6) begin
+        check_register(addresses[random_range(0, 9)]);
+      end else if (choice < 9) begin
+        int ticket = write_post(choice == 6 ? ADDR_LIST_SLOT1 : ADDR_CLS_SCALE, random_word(),
+                                4'(random_range(0, 15)), random_range(0, 3), random_range(0, 3));
+        int read_ticket = read_post(choice == 6 ? ADDR_LIST_SLOT1 : ADDR_CLS_SCALE, random_range(0, 3));
+        write_wait(ticket);
+        read_wait(read_ticket);
+      end else begin
+        write_reg(12'h03C, random_word());
+      end
+      wait_cycles(random_range(0, 40));
+    end
+  endtask
+
+  task automatic test_backpressure();
+    power_up(10);
+    write_reg(ADDR_IRQ_ENABLE, 32'h1F);
+    isr_enable = 1'b1;
+    dma_gap_percent = 40;
+    search_gap_percent = 40;
+    ready_percent = 60;
+    stall_per_million = 80;
+    stall_max = 8000;
+    bready_percent = 50;
+    rready_percent = 50;
+    load_list(2, 1, 32'h0000_0049, 32'h0000_0000, 32'h0005_0258, 32'h0000_2EE0, 32'h0001_5DC0);
+    start_list();
+    traffic_on = 1'b1;
+    fork
+      register_traffic();
+    join_none
+    end_list(850000, "back-pressure list");
+    traffic_on = 1'b0;
+    wait_cycles(EVENT_LATENCY + IRQ_LAG + 200);
+    expect_count("targets done seen by the interrupt handler", isr_target_done, 2 - list_cut);
+    expect_count("lists done seen by the interrupt handler", isr_list_done, 1 - list_cut);
+    expect_count("first result beats checked", first_beats_checked, 10);
+  endtask
+
+  // TEST: REGISTERS
+  task automatic test_registers();
+    logic [11:0] unlisted [5] = '{12'h038, 12'h03C, 12'h100, 12'h7FC, 12'hFFC};
+    int pairs_equal = 0;
+    int below = -1000;
+    int above = 1000;
+    bit seen_set = 1'b0;
+    bit seen_clear = 1'b0;
+    logic [31:0] value;
+    power_up(10);
+
+    // Reset values and decoding
+    check_all_registers();
+    foreach (unlisted[i])
+      check_register(unlisted[i]);
+    check_register(12'h001);
+    check_register(12'h01B);
+    check_register(12'h026);
+
+    // Access types
+    for (int a = 0; a <= 13; a++) begin
+      if (a == 2)
+        continue;
+      write_reg(12'(4 * a), 32'hFFFF_FFFF);
+      check_register(12'(4 * a));
+    end
+    write_reg(ADDR_IRQ_ENABLE, 32'h0);
+    write_reg(ADDR_CTRL, 32'hFFFF_FFFE);
+    check_register(ADDR_CTRL);
+    check_register(ADDR_STATUS);
+    for (int a = 0; a <= 13; a++) begin
+      if (a == 2)
+        continue;
+      write_reg(12'(4 * a), 32'h0);
+      check_register(12'(4 * a));
+    end
+
+    // Clamps
+    foreach (unlisted[i])
+      write_reg(unlisted[i], 32'hFFFF_FFFF);
+    for (int v = 0; v <= 9; v++) begin
+      write_reg(ADDR_ANCHORS, v);
+      check_register(ADDR_ANCHORS);
+    end
+    for (int v = 0; v <= 17; v++) begin
+      write_reg(ADDR_LIST_COUNT, v);
+      check_register(ADDR_LIST_COUNT);
+    end
+    write_reg(ADDR_ANCHORS, 32'h0000_0103);
+    check_register(ADDR_ANCHORS);
+
+    // Byte strobes
+    write_reg(ADDR_LIST_SLOT0, 32'h7654_3210);
+    write_reg(ADDR_LIST_SLOT0, 32'hAABB_CCDD, 4'b0101);
+    check_register(ADDR_LIST_SLOT0);
+    write_reg(ADDR_LIST_SLOT0, 32'h1122_3344, 4'b1010);
+    check_register(ADDR_LIST_SLOT0);
+    write_reg(ADDR_LIST_SLOT0, 32'h0, 4'b0000);
+    check_register(ADDR_LIST_SLOT0);
+    write_reg(ADDR_KG_SCALE, 32'h00FF_FFFF, 4'b0100);
+    check_register(ADDR_KG_SCALE);
+    write_reg(ADDR_CLS_SCALE, 32'h0000_1234, 4'b0011);
+    check_register(ADDR_CLS_SCALE);
+    write_reg(ADDR_ANCHORS, 32'h0000_0000, 4'b1110);
+    check_register(ADDR_ANCHORS);
+    write_reg(ADDR_LIST_COUNT, 32'h0000_0000, 4'b0000);
+    check_register(ADDR_LIST_COUNT);
+    write_reg(ADDR_LIST_SLOT1, 32'hFFFF_FFFF, 4'b1100);
+    check_register(ADDR_LIST_SLOT1);
+    write_reg(ADDR_IRQ_ENABLE, 32'h0000_001F, 4'b1110);
+    check_register(ADDR_IRQ_ENABLE);
+    check_all_registers();
+
+    // Address and data in either order
+    for (int k = 0; k < 7; k++) begin
+      int aw_delay = (k < 4) ? 0 : k - 3;
+      int w_delay = (k < 4) ? k : 0;
+      write_reg(ADDR_LIST_SLOT1, 32'(16'h1000 * k + 16'h0101), 4'hF, aw_delay, w_delay);
+      check_register(ADDR_LIST_SLOT1);
+    end
+
+    // Address held off by an open response
+    bready_percent = 0;
+    begin
+      int first = write_post(ADDR_KG_SCALE, 32'h0003_0100);
+      int second = write_post(ADDR_BOX_SCALE, 32'h0002_0200);
+      wait_cycles(40);
+      bready_percent = 100;
+      write_wait(second);
+      if (write_aw_cycle[second % 256] <= write_aw_cycle[first % 256] + 2)
+        fail("second write address accepted while the first response was held");
+    end
+    check_register(ADDR_KG_SCALE);
+    check_register(ADDR_BOX_SCALE);
+
+    // Read and write meeting on one register
+    for (int k = 0; k < 16; k++) begin
+      int write_ticket = write_post(ADDR_ANCHORS, 32'(1 + k % 5), 4'hF, 0, k % 4);
+      int read_ticket = read_post(ADDR_ANCHORS, k / 4);
+      write_wait(write_ticket);
+      read_wait(read_ticket);
+      if (read_rise_cycle[read_ticket % 256] == write_rise_cycle[write_ticket % 256])
+        pairs_equal++;
+    end
+    if (pairs_equal == 0)
+      fail("no read and write of one register completed in the same cycle");
+
+    // START while a list runs
+    write_reg(ADDR_IRQ_ENABLE, 32'h0);
+    load_list(1, 1, 32'h0000_0007, 32'h0000_0000, 32'h0005_0258, 32'h0000_2EE0, 32'h0001_5DC0);
+    dma_stop_at = 8;
+    start_list();
+    write_reg(ADDR_CTRL, 32'h1);
+    write_reg(ADDR_ANCHORS, 32'h4);
+    write_reg(ADDR_KG_SCALE, 32'h0000_1111);
+    check_register(ADDR_ANCHORS);
+    check_register(ADDR_KG_SCALE);
+    wait_cycles(EVENT_LATENCY + 4);
+    check_register(ADDR_IRQ_STATUS);
+    check_register(ADDR_STATUS);
+
+    // Enable and W1C
+    write_reg(ADDR_IRQ_ENABLE, 32'h10);
+    wait_cycles(IRQ_LAG + 4);
+    write_reg(ADDR_IRQ_ENABLE, 32'h0F);
+    wait_cycles(IRQ_LAG + 4);
+    write_reg(ADDR_IRQ_ENABLE, 32'h1F);
+    write_reg(ADDR_IRQ_STATUS, 32'h0);
+    check_register(ADDR_IRQ_STATUS);
+    write_reg(ADDR_IRQ_STATUS, 32'hFFFF_FFFF, 4'b1110);
+    check_register(ADDR_IRQ_STATUS);
+    write_reg(ADDR_IRQ_STATUS, 32'h0000_000F);
+    check_register(ADDR_IRQ_STATUS);
+    write_reg(ADDR_IRQ_STATUS, 32'h0000_0010);
+    wait_cycles(IRQ_LAG + 4);
+    check_register(ADDR_IRQ_STATUS);
+
+    // W1C against the hardware setting DMA_LAST_ERR, swept over the cycles
+    // around the set. A clear before or in the cycle of the set leaves the bit
+    // set, and a later clear removes it.
+    write_reg(ADDR_IRQ_ENABLE, 32'h04);
+    while (!(dma_position == 8))
+      @(tick);
+    for (int d = -16; d <= 8; d++) begin
+      int position = dma_stop_at;
+      int ticket;
+      longint accepted;
+      dma_flags[position] = 1'b1;
+      if (d < 0) begin
+        dma_release_request = 0;
+        wait_cycles(-d);
+        ticket = write_post(ADDR_IRQ_STATUS, 32'h04);
+      end else begin
+        ticket = write_post(ADDR_IRQ_STATUS, 32'h04);
+        dma_release_request = d;
+      end
+      write_wait(ticket);
+      while (!(dma_position > position))
+        @(tick);
+      accepted = dma_last_accept;
+      wait_cycles(EVENT_LATENCY + 8);
+      read_value(ADDR_IRQ_STATUS, value);
+      if (value[DMA_LAST_ERR]) begin
+        seen_set = 1'b1;
+        if (write_rise_cycle[ticket % 256] - accepted > below)
+          below = int'(write_rise_cycle[ticket % 256] - accepted);
+        write_reg(ADDR_IRQ_STATUS, 32'h04);
+      end else begin
+        seen_clear = 1'b1;
+        if (write_rise_cycle[ticket % 256] - accepted < above)
+          above = int'(write_rise_cycle[ticket % 256] - accepted);
+      end
+      wait_cycles(IRQ_LAG + 4);
+    end
+    if (!seen_set || !seen_clear)
+      fail("the W1C sweep did not reach the cycle in which DMA_LAST_ERR is set");
+    if (below >= above)
+      fail($sformatf("a W1C %0d cycles after the event kept DMA_LAST_ERR, one %0d cycles after cleared it",
+                     below, above));
+    $display("W1C sweep: clears up to %0d cycles after the beat keep the bit, from %0d cycles remove it",
+             below, above);
+
+    // Abandon the list
+    dma_stop_at = NO_STOP;
+    core_reset(10);
+    wait_cycles(EVENT_LATENCY + 8);
+    check_register(ADDR_STATUS);
+    check_all_registers();
+  endtask
+
+  // TEST: CORE RESET ALONE IN MID-TRAFFIC
+  task automatic test_reset_core();
+    int length = random_range(8, 40);
+    logic [31:0] value;
+    power_up(10);
+    write_reg(ADDR_IRQ_ENABLE, 32'h1F);
+    isr_enable = 1'b1;
+    ready_percent = 70;
+    load_list(2, 1, 32'h0000_00A3, 32'h0000_0000, 32'h0005_0258, 32'h0000_2EE0, 32'h0001_5DC0);
+    start_list();
+    begin
+      int threshold = random_range(20, 300);
+      while (!(result_count[0] >= threshold))
+        @(tick);
+    end
+
+    // Reset in mid-traffic
+    begin
+      int write_ticket = write_post(ADDR_LIST_SLOT1, 32'h0000_5A5A);
+      int read_ticket = read_post(ADDR_STATUS);
+      core_reset(length, random_range(0, 3));
+      write_wait(write_ticket);
+      read_wait(read_ticket);
+      if (write_dropped[write_ticket % 256] || read_dropped[read_ticket % 256])
+        fail("register access dropped by a core reset");
+    end
+    check_register(ADDR_STATUS);
+    check_register(ADDR_LIST_SLOT1);
+    check_register(ADDR_IRQ_STATUS);
+
+    // Stale beats stay at the sources
+    wait_cycles(200);
+    check_register(ADDR_STATUS);
+
+    // Start in the first cycle after a reset
+    hold_sources();
+    core_reset_length = random_range(400, 420);
+    core_reset_request = 0;
+    while (!(core_rst))
+      @(tick);
+    list_begin(1, 1, 1, 32'h0000_0006, 32'h0000_0000, 32'h0004_04B0, 32'h0001_7530, 32'h0000_1F40);
+    list_add_target(0, nonzero_seed(), nonzero_seed(), nonzero_seed());
+    write_config();
+    check_all_registers();
+    while (!(!core_rst))
+      @(tick);
+    begin
+      int ticket = write_post(ADDR_CTRL, 32'h1);
+      dma_stop_at = NO_STOP;
+      search_stop_at = NO_STOP;
+      dma_reload = 1'b1;
+      search_reload = 1'b1;
+      dma_enable = 1'b1;
+      search_enable = 1'b1;
+      write_wait(ticket);
+      if (write_w_cycle[ticket % 256] > core_release_cycle + 6)
+        fail($sformatf("START after the core reset accepted at cycle %0d, release at %0d",
+                       write_w_cycle[ticket % 256], core_release_cycle));
+      if (!list_running)
+        fail("START in the first cycle after a core reset was not taken");
+    end
+    end_list(400000, "list after a core reset");
+    wait_cycles(EVENT_LATENCY + IRQ_LAG + 40);
+    expect_count("targets done seen by the interrupt handler", isr_target_done, 1 - list_cut);
+    expect_count("lists done seen by the interrupt handler", isr_list_done, 1 - list_cut);
+    expect_count("first result beats checked", first_beats_checked, 5);
+    read_value(ADDR_STATUS, value);
+  endtask
+
+  // TEST: REGISTER RESET ALONE IN MID-TRAFFIC
+  task automatic test_reset_reg();
+    logic [31:0] value;
+    power_up(10);
+    write_reg(ADDR_IRQ_ENABLE, 32'h1F);
+    isr_enable = 1'b1;
+    load_list(1, 1, 32'h0000_000B, 32'h0000_0000, 32'h0005_0258, 32'h0000_2EE0, 32'h0001_5DC0);
+    start_list();
+    while (!(weight_count[0] > 2000))
+      @(tick);
+
+    // Reset with accesses open
+    isr_enable = 1'b0;
+    bready_percent = 0;
+    rready_percent = 0;
+    begin
+      int first = write_post(ADDR_LIST_SLOT0, 32'h0000_1111);
+      int read_ticket = read_post(ADDR_STATUS);
+      int second = write_post(ADDR_LIST_SLOT1, 32'h0000_2222, 4'hF, 0, 6);
+      wait_cycles(24);
+      reg_reset_length = random_range(8, 30);
+      reg_reset_request = random_range(0, 3);
+      while (!(master_in_reset))
+        @(tick);
+      bready_percent = 100;
+      rready_percent = 100;
+      begin
+        int first_access = read_post(ADDR_ID);
+        int first_write = write_post(ADDR_IRQ_ENABLE, 32'h1F);
+        write_wait(second);
+        read_wait(read_ticket);
+        if (!write_dropped[second % 256] || !read_dropped[read_ticket % 256])
+          fail("an access open at the register reset was answered");
+        read_wait(first_access);
+        write_wait(first_write);
+        if (read_ar_cycle[first_access % 256] > reg_release_cycle + 6)
+          fail("read after the register reset not accepted in the first reg_clk cycles");
+      end
+    end
+    check_all_registers();
+    isr_enable = 1'b1;
+
+    // Reset while results move
+    while (!(result_count[0] >= 100))
+      @(tick);
+    reg_reset(random_range(8, 16), 0);
+    write_reg(ADDR_IRQ_ENABLE, 32'h1F);
+    check_all_registers();
+    end_list(300000, "list across register resets");
+    wait_cycles(EVENT_LATENCY + IRQ_LAG + 40);
+    expect_count("targets done seen by the interrupt handler", isr_target_done, 1 - list_cut);
+    expect_count("lists done seen by the interrupt handler", isr_list_done, 1 - list_cut);
+    expect_count("first result beats checked", first_beats_checked, 5);
+    read_value(ADDR_STATUS, value);
+  endtask
+
+  // TEST: RESETS AT MINIMUM LENGTH
+  // Resolves a start that a register reset cut: either the sequencer took it and
+  // the list runs, or it was lost.
+  task automatic resolve_start(output bit running);
+    logic [31:0] status;
+    bit dropped;
+    wait_cycles(EVENT_LATENCY);
+    read_reg(ADDR_STATUS, status, dropped);
+    running = status[0];
+    if (list_unknown) begin
+      list_unknown = 1'b0;
+      list_running = running;
+      if (running) begin
+        list_start_cycle = cycle - EVENT_LATENCY;
+        clear_progress();
+      end else begin
+        stream_open = 1'b0;
+        list_stop_cycle = cycle - EVENT_LATENCY;
+      end
+    end else if (running != list_running) begin
+      fail($sformatf("BUSY reads %0d, expected %0d", running, list_running));
+    end
+    if (running) begin
+      longint deadline = cycle + 400;
+      while (template_count[0] == 0 && cycle < deadline)
+        wait_cycles(8);
+      if (template_count[0] == 0)
+        fail("BUSY reads 1 but no template beat is taken");
+    end else begin
+      int taken = dma_position;
+      wait_cycles(200);
+      if (dma_position != taken)
+        fail("a template beat was taken with BUSY reading 0");
+    end
+  endtask
+
+  task automatic test_reset_min();
+    int first_running = -1;
+    bit running;
+    power_up(8);
+    check_all_registers();
+
+    // Each reset alone and both
+    core_reset(8);
+    check_register(ADDR_STATUS);
+    reg_reset(8);
+    check_register(ADDR_ID);
+    check_all_registers();
+    core_reset_length = 8;
+    reg_reset_length = 8;
+    core_reset_request = 0;
+    reg_reset_request = 0;
+    while (!(reg_rst))
+      @(tick);
+    while (!(!reg_rst))
+      @(tick);
+    check_register(ADDR_ID);
+    core_reset_length = 8;
+    reg_reset_length = 8;
+    core_reset_request = 0;
+    reg_reset_request = 3;
+    while (!(reg_rst))
+      @(tick);
+    while (!(!reg_rst))
+      @(tick);
+    check_register(ADDR_ID);
+    check_all_registers();
+
+    // Core reset in each cycle of a start hand-over
+    write_reg(ADDR_IRQ_ENABLE, 32'h1F);
+    load_list(1, 1, 32'h0000_0002, 32'h0000_0000, 32'h0005_0258, 32'h0000_2EE0, 32'h0001_5DC0);
+    for (int d = 0; d <= 12; d++) begin
+      int ticket = write_post(ADDR_CTRL, 32'h1);
+      core_reset(8, d);
+      write_wait(ticket);
+      wait_cycles(EVENT_LATENCY);
+      check_register(ADDR_STATUS);
+      check_register(ADDR_IRQ_STATUS);
+      reload_list();
+      start_list();
+      while (!(template_count[0] > 0))
+        @(tick);
+      core_reset(8);
+      reload_list();
+    end
+
+    // Register reset in each cycle of a start hand-over
+    for (int d = 0; d <= 12; d++) begin
+      int ticket = write_post(ADDR_CTRL, 32'h1);
+      reg_reset(8, d);
+      write_wait(ticket);
+      resolve_start(running);
+      if (running && first_running < 0)
+        first_running = d;
+      if (!running && first_running >= 0)
+        fail($sformatf("start lost to a register reset %0d cycles after it, though one at %0d cycles kept it",
+                       d, first_running));
+      if (running)
+        core_reset(8);
+      write_reg(ADDR_IRQ_ENABLE, 32'h1F);
+      check_all_registers();
+      write_config();
+      reload_list();
+    end
+    if (first_running < 0)
+      fail("no start survived a register reset, so the sweep did not cover the hand-over");
+
+    // Core reset in each cycle of an error hand-over
+    for (int d = -1; d <= 8; d++) begin
+      int position = 3;
+      dma_flags[position] = 1'b1;
+      dma_stop_at = position;
+      start_list();
+      while (!(dma_position == position))
+        @(tick);
+      dma_release_request = 0;
+      core_reset_length = 8;
+      core_reset_request = d + 1;
+      while (!(core_rst))
+        @(tick);
+      while (!(!core_rst))
+        @(tick);
+      check_irq_matches();
+      write_reg(ADDR_IRQ_STATUS, 32'h1F);
+      dma_flags[position] = 1'b0;
+      reload_list();
+    end
+
+    // Resets in done hand-overs
+    hold_sources();
+    list_begin(3, 1, 3, 32'h0000_0A53, 32'h0000_0000, 32'h0005_0258, 32'h0000_2EE0, 32'h0001_5DC0);
+    for (int i = 0; i < 3; i++)
+      list_add_target(i, nonzero_seed(), nonzero_seed(), nonzero_seed());
+    write_config();
+    release_sources();
+    start_list();
+    for (int i = 0; i < 3; i++) begin
+      int d = (i == 2 && done_reset >= -1) ? done_reset : random_range(-1, 6);
+      result_stop_at = result_target_beats * (i + 1) - 1;
+      while (!(result_position == result_stop_at && result_waiting))
+        @(tick);
+      if (i < 2) begin
+        reg_reset_length = 8;
+        reg_reset_request = d + 1;
+      end else begin
+        core_reset_length = 8;
+        core_reset_request = d + 1;
+      end
+      result_release_request = 1'b1;
+      if (i < 2) begin
+        while (!(reg_rst))
+          @(tick);
+        while (!(!reg_rst))
+          @(tick);
+        check_register(ADDR_IRQ_STATUS);
+        write_reg(ADDR_IRQ_ENABLE, 32'h1F);
+        check_register(ADDR_STATUS);
+      end else begin
+        while (!(core_rst))
+          @(tick);
+        while (!(!core_rst))
+          @(tick);
+        check_irq_matches();
+        check_register(ADDR_STATUS);
+      end
+      $display("done hand-over of target %0d: %s reset %0d cycles after the last beat", i,
+               (i < 2) ? "register" : "core", d);
+    end
+
+    // Final start
+    load_list(1, 1, 32'h0000_0004, 32'h0000_0000, 32'h0005_0258, 32'h0000_2EE0, 32'h0001_5DC0);
+    start_list();
+    while (!(weight_count[0] > 100))
+      @(tick);
+    core_reset(8);
+    check_register(ADDR_STATUS);
+  endtask
+
+  // TEST: TLAST EARLY AND LATE
+  task automatic test_tlast();
+    int weight_end;
+    power_up(10);
+    write_reg(ADDR_IRQ_ENABLE, 32'h0C);
+    load_list(1, 1, 32'h0000_0005, 32'h0000_0000, 32'h0005_0258, 32'h0000_2EE0, 32'h0001_5DC0);
+    weight_end = dma_target_beats - 1;
+    dma_flags[20] = 1'b1;
+    dma_flags[TEMPLATE_BEATS - 1] = 1'b0;
+    dma_flags[TEMPLATE_BEATS] = 1'b1;
+    dma_flags[weight_end] = 1'b0;
+    search_flags[7] = 1'b1;
+    search_flags[SEARCH_BEATS - 1] = 1'b0;
+    dma_stop_at = 21;
+    search_stop_at = 8;
+    start_list();
+
+    // Early TLAST on both streams
+    while (!(dma_position == 21 && search_position == 8))
+      @(tick);
+    wait_cycles(EVENT_LATENCY + 8);
+    check_register(ADDR_IRQ_STATUS);
+    write_reg(ADDR_IRQ_STATUS, 32'h0C);
+    check_register(ADDR_IRQ_STATUS);
+
+    // Late TLAST on the template
+    dma_stop_at = TEMPLATE_BEATS + 1;
+    while (!(dma_position == TEMPLATE_BEATS + 1))
+      @(tick);
+    wait_cycles(EVENT_LATENCY + 8);
+    check_register(ADDR_IRQ_STATUS);
+    write_reg(ADDR_IRQ_STATUS, 32'h04);
+    check_register(ADDR_IRQ_STATUS);
+
+    // Missing TLAST at the packet ends
+    dma_stop_at = NO_STOP;
+    search_stop_at = NO_STOP;
+    while (!(dma_position > weight_end && search_position >= SEARCH_BEATS))
+      @(tick);
+    wait_cycles(EVENT_LATENCY + 8);
+    check_register(ADDR_IRQ_STATUS);
+    write_reg(ADDR_IRQ_STATUS, 32'h0C);
+    check_register(ADDR_IRQ_STATUS);
+    write_reg(ADDR_IRQ_ENABLE, 32'h03);
+    end_list(300000, "list with TLAST errors");
+    wait_cycles(EVENT_LATENCY + 8);
+    check_register(ADDR_IRQ_STATUS);
+    check_register(ADDR_STATUS);
+    expect_count("first result beats checked", first_beats_checked, 5);
+  endtask
+
+  // TEST: MEMORY BIST
+  task automatic wait_bist(string what);
+    longint deadline = cycle + BIST_CYCLES;
+    while (!bist_done_seen && cycle < deadline)
+      wait_cycles(64);
+    if (!bist_done_seen)
+      fail($sformatf("%s: mbist_done not high within %0d cycles", what, BIST_CYCLES));
+    wait_cycles(EVENT_LATENCY + 4);
+    check_register(ADDR_MBIST_STATUS);
+  endtask
+
+  task automatic test_bist();
+    logic [31:0] mask = 0;
+    void'($value$plusargs("mbist_expect=%h", mask));
+    bist_expect_mask = mask[13:0];
+    mbist_request = 1'b1;
+    power_up(10);
+    wait_bist("first run");
+    check_all_registers();
+
+    // Start in bist mode
+    load_list(1, 1, 32'h0000_0001, 32'h0000_0000, 32'h0005_0258, 32'h0000_2EE0, 32'h0001_5DC0);
+    start_list();
+    wait_cycles(500);
+    if (dma_position != 0 || search_position != 0)
+      fail("stream beats taken in bist mode");
+
+    // Second run after a core reset
+    core_reset(8);
+    wait_bist("after a core reset");
+
+    // Functional mode again
+    core_reset_length = 12;
+    core_reset_request = 0;
+    while (!(core_rst))
+      @(tick);
+    wait_cycles(4);
+    mbist_request = 1'b0;
+    while (!(!core_rst))
+      @(tick);
+    wait_cycles(EVENT_LATENCY);
+    check_register(ADDR_MBIST_STATUS);
+    reload_list();
+    start_list();
+    while (!(template_count[0] == TEMPLATE_BEATS))
+      @(tick);
+    core_reset(8);
+  endtask
+
+  // TEST: COMMITTED CASES
+  logic [31:0] case_words [16384];
+
+  task automatic run_case(string path, bit last);
+    int header;
+    int targets;
+    int beats;
+    int mismatches = 0;
+    for (int i = 0; i < 16384; i++)
+      case_words[i] = 32'h0;
+    $readmemh(path, case_words);
+    header = int'(case_words[0]);
+    targets = int'(case_words[1]);
+    beats = int'(case_words[header - 1]);
+    if (header != 10 + 3 * targets || targets < 1 || targets > MAX_TARGETS) begin
+      fail($sformatf("%s: header of %0d words for %0d targets", path, header, targets));
+      return;
+    end
+    hold_sources();
+    list_begin(targets, case_words[2], case_words[3], case_words[4], case_words[5], case_words[6],
+               case_words[7], case_words[8]);
+    for (int i = 0; i < targets; i++)
+      list_add_target(i, case_words[9 + 3 * i], case_words[10 + 3 * i], case_words[11 + 3 * i]);
+    if (beats != result_beats.size())
+      fail($sformatf("%s: %0d beats in the file, %0d from the bench model", path, beats, result_beats.size()));
+    for (int b = 0; b < beats && b < result_beats.size(); b++) begin
+      logic [31:0] side = case_words[header + 3 * b + 2];
+      logic [76:0] expected = {side[11:8], side[12], side[7:0], case_words[header + 3 * b],
+                               case_words[header + 3 * b + 1]};
+      if (expected !== result_beats[b]) begin
+        if (mismatches < 4)
+          fail($sformatf("%s: beat %0d of the file differs from the bench model", path, b));
+        mismatches++;
+      end
+      result_beats[b] = expected;
+    end
+    write_reg(ADDR_ANCHORS, case_words[2]);
+    write_reg(ADDR_LIST_COUNT, case_words[3]);
+    write_reg(ADDR_LIST_SLOT0, case_words[4]);
+    write_reg(ADDR_LIST_SLOT1, case_words[5]);
+    write_reg(ADDR_KG_SCALE, case_words[6]);
+    write_reg(ADDR_CLS_SCALE, case_words[7]);
+    write_reg(ADDR_BOX_SCALE, case_words[8]);
+    release_sources();
+    start_list();
+    if (last)
+      end_list(targets * list_kernels * 50000 + 100000, path);
+    else
+      wait_for_list(targets * list_kernels * 50000 + 100000, path);
+    wait_cycles(EVENT_LATENCY + IRQ_LAG + 40);
+    $display("case %s: %0d targets, %0d result beats compared", path, targets, result_position);
+  endtask
+
+  task automatic test_cases();
+    string paths = "";
+    string path = "";
+    string list [$];
+    power_up(10);
+    write_reg(ADDR_IRQ_ENABLE, 32'h1F);
+    isr_enable = 1'b1;
+    if (!$value$plusargs("cases=%s", paths))
+      fail("no +cases= list given");
+    for (int i = 0; i <= paths.len(); i++) begin
+      if (i == paths.len() || paths[i] == ",") begin
+        if (path.len() > 0)
+          list.push_back(path);
+        path = "";
+      end else begin
+        path = {path, paths.substr(i, i)};
+      end
+    end
+    foreach (list[i])
+      run_case(list[i], i == list.size() - 1);
+    expect_count("lists done seen by the interrupt handler", isr_list_done, list.size() - list_cut);
+  endtask
+
+  // RUN
+  initial begin
+    int unsigned seed = 1;
+    longint watchdog = 400000;
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("done_reset=%d", done_reset));
+    trace = $test$plusargs("trace");
+    random_state = xorshift(seed * 32'h2545_F491 + 32'h1);
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    for (int b = 0; b < 5; b++) begin
+      event_cycle[b] = -NEVER;
+      clear_cycle[b] = -NEVER;
+      event_cut[b] = 1'b0;
+    end
+    clear_progress();
+    reset_registers();
+    case (test_name)
+      "workload":     watchdog = 1700000;
+      "list":         watchdog = 900000;
+      "backpressure": watchdog = 900000;
+      "registers":    watchdog = 60000;
+      "reset_core":   watchdog = 600000;
+      "reset_reg":    watchdog = 400000;
+      "reset_min":    watchdog = 1200000;
+      "tlast":        watchdog = 400000;
+      "bist":         watchdog = 80000;
+      "cases":        watchdog = 1800000;
+      default: ;
+    endcase
+    void'($value$plusargs("watchdog=%d", watchdog));
+    $display("test %s, seed %0d, period %0.4f ns", test_name, seed, period_ns);
+    fork
+      begin
+        #(real'(watchdog) * period_ns);
+        fail($sformatf("watchdog: test %s still running after %0d cycles (writes %0d/%0d/%0d/%0d, reads %0d/%0d/%0d, dma %0d, search %0d, results %0d left)",
+                       test_name, watchdog, writes_issued, aw_next, w_next, b_next, reads_issued, ar_next, r_next,
+                       dma_position, search_position, result_beats.size()));
+        $display("BENCH FAIL: %0d errors", errors);
+        $finish;
+      end
+    join_none
+    case (test_name)
+      "workload":     test_workload();
+      "list":         test_list();
+      "backpressure": test_backpressure();
+      "registers":    test_registers();
+      "reset_core":   test_reset_core();
+      "reset_reg":    test_reset_reg();
+      "reset_min":    test_reset_min();
+      "tlast":        test_tlast();
+      "bist":         test_bist();
+      "cases":        test_cases();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
