@@ -25,7 +25,7 @@ ORFS_SYNTH = $(MAKE) $(ORFS_SETTINGS) DONT_USE_CELLS='$(SYNTH_DONT_USE_CELLS)'
 STAMP = $(PYTHON) flow/stamp.py --config flow/config.mk --values '$(KG_CHANNELS) $(SYNTH_DONT_USE_CELLS)'
 
 .PHONY: all synth floorplan place flow-ci check-floorplan check-selftest report-place FORCE \
-	ci model-test signoff-function signoff-early
+	ci model-test signoff-function signoff-early doc-image
 all: place
 
 # FLOW STAGES
@@ -91,8 +91,14 @@ check-selftest: $(RESULTS)/3_3_place_gp.odb
 
 report-place: $(RESULTS)/3_place.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=report_place
-	LAYOUT_ODB=$< LAYOUT_PNG=$(FLOW_WORK)/uakari_rpn_$(FLOW_VARIANT)_placed.png QT_QPA_PLATFORM=offscreen \
-		$(OPENROAD) -gui -no_init flow/layout_image.tcl
+	LAYOUT_ODB=$< LAYOUT_PNG=$(FLOW_WORK)/uakari_rpn_$(FLOW_VARIANT)_placed.png LAYOUT_WIDTH=1600 \
+		QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_init flow/layout_image.tcl
+
+# The README's picture, committed, made from the placed database by this target.
+doc-image: $(RESULTS)/3_place.odb
+	mkdir -p doc/images
+	LAYOUT_ODB=$< LAYOUT_PNG=$(CURDIR)/doc/images/placed.png LAYOUT_WIDTH=640 \
+		QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_init flow/density_image.tcl
 
 # MODEL, BENCH AND SIGN-OFF
 SIGNOFF_CONFIG = signoff/uakari_rpn.toml

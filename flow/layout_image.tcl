@@ -7,5 +7,5 @@ gui::set_display_controls "Misc/Instances/Blockages" visible true
 set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 save_image -area [list 0 0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]] \
-  -width 1600 $::env(LAYOUT_PNG)
+  -width $::env(LAYOUT_WIDTH) $::env(LAYOUT_PNG)
 exit

@@ -1,0 +1,62 @@
+====
+Runs
+====
+
+One row for each run that decided something. Figures are at SS in func mode
+unless a column says otherwise. Placement figures use placement parasitics and
+ideal clocks, so they are estimates until the tree is built and the layout
+extracted. The SRAM views are typical only and carry a 10% derate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - synth-kg2-1
+     - e2e86ad
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 10,380
+     - :doc:`first_synthesis`
+   * - synth-kg3-1
+     - e2e86ad
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 12,701
+     - :doc:`first_synthesis`
+   * - place-kg2-1
+     - e2e86ad
+     - detailed placement
+     - +15.4
+     - 0
+     - -5.9 (both corners, before the tree)
+     - not run
+     - not run
+     - 10,380 at synthesis
+     - :doc:`first_placement`
+   * - place-kg2-2
+     - fa5e444
+     - detailed placement
+     - -0.5
+     - -0.5
+     - not reported
+     - not run
+     - not run
+     - 11,047
+     - :doc:`first_placement`
