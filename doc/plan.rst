@@ -569,9 +569,25 @@ synthesized cells and the macros over the core area. The macros take
   register-clock tree is shorter than the group trees.
 
 Signals route on M1 to M7. The grid is M1 and M2 follow-pins with via pillars
-to straps on M8 and M9, and the macros' M4 supply pins are joined from M8
-through M5 to M7 via stacks. Bumps stand on a 50 um grid over the die in a
-VDD and VSS checkerboard, starting 25 um from the lower-left corner.
+to straps on M9, and to M8 pairs at y = 25 um and 75 um and over the template
+macros. M8 runs parallel to the rails, so a pillar cannot start from a rail
+under or beside an M8 strap, and the rows within 3.2 um of the two M8 pairs
+are left out. The template macros' M4 supply pins are joined from M8 through
+M5 to M7 via stacks. The kernel-store and line-buffer macros are joined from
+M9 instead, because their M4 supply stripes run parallel to M8 and an M8
+connection would become a via wall across the whole macro. Bumps stand on a
+50 um grid over the die in a VDD and VSS checkerboard, starting 25 um from
+the lower-left corner.
+
+The floorplan script derives the outline from the synthesized area: the die
+is the 1.5:1 rectangle and the core sits 2.16 um inside it, a multiple of both
+the row height and the M4 pitch. Kernel-store pairs repeat every 40 um (four
+M9 strap pitches), so every pin channel lies under a VDD and VSS strap pair,
+and the centre gap is at the die centre. The template macros are centred at
+58% of the die width, the west one R90 and the east one MXR90, so both read
+ports meet in the middle. Synthesis maps to LVT and RVT cells only, and SLVT
+is left to timing repair, because mapping with SLVT gave 31.6% SLVT cells
+against the 28% limit.
 
 Clock trees
 ===========
