@@ -5,7 +5,8 @@ Design review
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, each looking for one kind of failure: ordinary
 operation, limits, errors and mode changes, and the budgets. A second reading
-of the plan against the requirements added R12 to R14. Each finding was fixed
+of the plan against the requirements added R12 to R14, and R15 came from
+building the power grid. Each finding was fixed
 in the plan as stated here, and each names the test or run that covers it.
 
 .. list-table::
@@ -156,3 +157,18 @@ in the plan as stated here, and each names the test or run that covers it.
        every unit clock gate.
      - Gate-level bench runs from random start states (sign-off gatesim);
        own four-state reset simulation
+   * - R15
+     - The plan put straps on M8 and M9 over the whole die and joined every
+       macro from M8. M8 runs parallel to the M1 and M2 rails, so pdngen cannot
+       drop a pillar from a rail under or beside an M8 strap, and the
+       kernel-store and line-buffer macros' M4 stripes run parallel to M8, so
+       an M8 connection becomes a via wall across each macro that blocks
+       routing over it.
+     - serious
+     - M8 pairs only at y = 25 um and 75 um and over the template macros,
+       with the rows near them left out. M9 straps carry the grid across the
+       logic band, and the row macros are joined from M9 through M5 to M8 via
+       stacks.
+     - Flow check of every supply pin and of both nets in one piece
+       (``check_power_grid``) in CI; sign-off grid and IR checks once the
+       block is routed

@@ -540,7 +540,10 @@ Floorplan
 
 The die is 1.5:1 and sized for 54% utilization at the floorplan, counting the
 synthesized cells and the macros over the core area. The macros take
-17,157 um2.
+17,157 um2. With 10,380 um2 of cells at the first synthesis (N = 2), the core
+is (10,380 + 17,157) / 0.54 = 51,000 um2, which is 277.8 x 183.6 um, and the
+die 282.1 x 187.9 um. The outline is derived from the synthesized area by the
+floorplan script until RTL freeze.
 
 .. code-block:: text
 
