@@ -72,6 +72,16 @@ their own copy of the synchronizer's second stage, so the ready paths no
 longer share the reset tree. The 16 slew violations sit on the kernel-store
 read-data wires in the pin channels and are left to repair after the tree.
 
+Crossings
+=========
+
+``signoff run --only crossings`` on the placed database of place-kg2-2 (a copy
+of the configuration whose ``odb`` names ``3_place.odb``) passed 8 of 8 items
+in all four modes. In func and bist both reset pins reach only their
+two-flop synchronizers, as the synchroniser scheme requires. In shift and
+capture the bypass is listed with a reason and not verified, and the scan
+paths are not searched.
+
 Not run
 =======
 

@@ -26,15 +26,15 @@ every layout, timing-after-tree, power and IR figure is still open.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| target cycles (one full-size target) | at most 1,562,500 | 1,246,451 | bench `test=workload`, RTL |
-| logic cells, buffers aside | planned 50,000, ceiling 100,000 | 74,564 at N = 2 (91,861 at N = 3) | first synthesis, [runs](runs/first_synthesis.rst) |
-| setup at SS, func, placed | WNS no worse than -44 ps before the tree | see [runs](runs/runs.rst) | placement `kg2` |
-| outline | 1.5:1, 54% utilization | 1.501:1, 54.0% at the floorplan | floorplan `kg2` |
-| scan chains | 16, within 2% | see [runs](runs/runs.rst) | scan stitching `kg2` |
-| SLVT share | at most 28% of cells | see [runs](runs/runs.rst) | placement `kg2` |
+| target cycles (one full-size target) | at most 1,562,500 | 1,246,451 | bench `test=workload` on the RTL, commit 1cf4d2d |
+| logic cells, buffers aside | planned 50,000, ceiling 100,000 | 74,605 at N = 2 (91,861 at N = 3) | synthesis at commit fa5e444 (N = 3 at e2e86ad), [record](runs/first_synthesis.rst) |
+| setup at SS, func, placed | WNS no worse than -44 ps before the tree | -0.5 ps, TNS -0.5 ps | place-kg2-2, commit fa5e444, [record](runs/first_placement.rst) |
+| outline | 1.5:1, 54% utilization | die 282.1 x 187.9 um (1.501:1), 54.0% at the floorplan | place-kg2-2 |
+| scan chains | 16, within 2% | 16 chains of 706 to 711 flops, 0.70% apart | place-kg2-2 |
+| SLVT share | at most 28% of cells | 34 of 78,505 placed cells (0.04%) | place-kg2-2, before the tree |
 | insertion delay, skew | 350 ps (420 ps reg_clk), 80 ps | not run | |
 | static IR drop | 3% at 1.25 times load | not run | |
-| mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 16 of 20 | sign-off `mutants` |
+| mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 16 of 20 (eight survivors listed below) | sign-off `mutants`, commit 1cf4d2d |
 
 ## Tools
 
