@@ -98,8 +98,9 @@ targets in 16.67 ms at 1.125 GHz allow 1,562,500 cycles a target, so we have
 20% in hand. ``N`` is the number of output channels generated in parallel
 (top parameter ``KG_CHANNELS``). N = 1 needs 1,799,040 cycles and misses the
 frame budget, so only 2 and 3 are usable. N is chosen at the first synthesis
-as the value whose logic cell count comes nearest 50,000 (see the run records
-in runs/).
+as the value whose logic cell count comes nearest 50,000. The first synthesis
+gave 74,564 logic cells at N = 2 and 91,861 at N = 3, buffers aside, so the
+block is built with N = 2 and ``KG_CHANNELS`` defaults to 2.
 
 The two arrays never work on the same target at once, because the kernel
 store holds one target's kernels. Kernel generation of target ``i+1`` starts
