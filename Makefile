@@ -91,6 +91,14 @@ check-selftest: $(RESULTS)/3_3_place_gp.odb
 
 report-place: $(RESULTS)/3_place.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=report_place
+	MODE_NAME=func MODE_SDC="$(CURDIR)/constraints/func.sdc $(CURDIR)/constraints/operation.sdc" \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_mode.tcl RUN_LOG_NAME_STEM=report_func
+	MODE_NAME=bist MODE_SDC="$(CURDIR)/constraints/bist.sdc $(CURDIR)/constraints/operation.sdc" \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_mode.tcl RUN_LOG_NAME_STEM=report_bist
+	MODE_NAME=shift MODE_SDC="$(CURDIR)/constraints/shift.sdc $(CURDIR)/constraints/test.sdc" \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_mode.tcl RUN_LOG_NAME_STEM=report_shift
+	MODE_NAME=capture MODE_SDC="$(CURDIR)/constraints/capture.sdc $(CURDIR)/constraints/test.sdc" \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_mode.tcl RUN_LOG_NAME_STEM=report_capture
 	LAYOUT_ODB=$< LAYOUT_PNG=$(FLOW_WORK)/uakari_rpn_$(FLOW_VARIANT)_placed.png LAYOUT_WIDTH=1600 \
 		QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_init flow/layout_image.tcl
 

@@ -72,6 +72,40 @@ their own copy of the synchronizer's second stage, so the ready paths no
 longer share the reset tree. The 16 slew violations sit on the kernel-store
 read-data wires in the pin channels and are left to repair after the tree.
 
+Other modes
+===========
+
+``make report-place`` times the placed database of place-kg2-2 in each mode
+from that mode's sign-off SDC, one session a mode, at SS with placement
+parasitics and ideal clocks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup WNS (ps)
+     - setup TNS (ps)
+     - hold WNS (ps)
+   * - func
+     - -0.5
+     - -0.5
+     - +12.4
+   * - bist
+     - -0.5
+     - -0.5
+     - +12.4
+   * - shift
+     - +601.6
+     - 0
+     - +0.7
+   * - capture
+     - +776.6
+     - 0
+     - +0.7
+
+Hold is shown at SS only and with ideal clocks, so it says little before the
+tree. Hold at FF is judged after the tree.
+
 Crossings
 =========
 
@@ -86,6 +120,6 @@ Not run
 =======
 
 Clock tree, routing, extraction and hold at the fast corner after the tree.
-Shift, capture and bist modes were checked for constraints by ``signoff run
---early`` on the globally placed database (SIGNOFF PARTIAL, every judged item
-passed), not for slack.
+Shift, capture and bist modes were also checked for constraints by
+``signoff run --early`` on the globally placed database (SIGNOFF PARTIAL,
+every judged item passed).
