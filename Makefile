@@ -118,7 +118,7 @@ model-test:
 	$(PYTHON) tests/cases/gen_cases.py --check
 
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/function
 
 signoff-early: $(RESULTS)/3_3_place_gp.odb
 	signoff run $(SIGNOFF_CONFIG) --early $< -j $(SIGNOFF_JOBS) --out $(CI_OUT)/early

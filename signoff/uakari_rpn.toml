@@ -65,3 +65,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after synthesis, and scan_out is tied low in the RTL until then"
+
+# POWER
+
+[power]
+workload = "test=workload,seed=1"
+from_ns = "corr_start_ns"
+to_ns = "corr_end_ns"

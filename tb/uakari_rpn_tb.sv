@@ -287,6 +287,8 @@ module uakari_rpn_tb;
   logic [13:0] bist_expect_mask = '0;
   longint      bist_done_cycle = NEVER;
   bit          bist_done_seen = 1'b0;
+  bit          bist_ran = 1'b0;           // mbist_mode was high since the last core reset
+  longint      core_pin_release_cycle = -NEVER;
 
   // AXI4-LITE MASTER
   // Requests wait in rings of 256 and are numbered by tickets. The master
@@ -531,7 +533,7 @@ module uakari_rpn_tb;
         end
       end
       13: begin
-        if (!mbist_mode_seen) begin
+        if (!bist_ran) begin
           value = '0;
         end else if (bist_done_seen && t > bist_done_cycle + EVENT_LATENCY) begin
           value = {15'd0, 1'b1, 2'b00, bist_expect_mask};
@@ -650,8 +652,8 @@ module uakari_rpn_tb;
     logic [1:0] resp = listed(read_addr[slot]) ? OKAY : SLVERR;
     read_data[slot] = csr_rdata;
     if (trace)
-      $display("cycle %0d: read 0x%03h = 0x%08h (%0d), accepted %0d, risen %0d", cycle, read_addr[slot], csr_rdata,
-               csr_rresp, read_ar_cycle[slot], read_rise_cycle[slot]);
+      $display("cycle %0d: read 0x%03h = 0x%08h (%0d), accepted %0d, risen %0d", cycle, read_addr[slot],
+               csr_rdata, csr_rresp, read_ar_cycle[slot], read_rise_cycle[slot]);
     if (csr_rresp !== resp)
       fail($sformatf("read of 0x%03h answered %0d, expected %0d", read_addr[slot], csr_rresp, resp));
     if (((csr_rdata ^ at_rise[31:0]) & care) != 0)
@@ -715,18 +717,21 @@ module uakari_rpn_tb;
       end else begin
         int slot = b_next % 256;
         if (!b_risen) begin
-          longint held = (write_aw_cycle[slot] > write_w_cycle[slot]) ? write_aw_cycle[slot] : write_w_cycle[slot];
+          longint held = write_aw_cycle[slot];
+          if (write_w_cycle[slot] > held)
+            held = write_w_cycle[slot];
           b_risen = 1'b1;
           write_rise_cycle[slot] = last_reg_edge;
           if (last_reg_edge <= held)
-            fail($sformatf("write response to 0x%03h rose before its address and data were held", write_addr[slot]));
+            fail($sformatf("write response to 0x%03h rose before its address and data were held",
+                           write_addr[slot]));
           else if (!is_start(b_next) && last_reg_edge > held + 2)
             fail($sformatf("write to 0x%03h answered %0d cycles after its address and data were held",
                            write_addr[slot], last_reg_edge - held));
           register_write(b_next, last_reg_edge);
           if (trace)
-            $display("cycle %0d: write 0x%03h = 0x%08h strobes %b, held %0d, answered %0d", cycle, write_addr[slot],
-                     write_data[slot], write_strb[slot], held, last_reg_edge);
+            $display("cycle %0d: write 0x%03h = 0x%08h strobes %b, held %0d, answered %0d", cycle,
+                     write_addr[slot], write_data[slot], write_strb[slot], held, last_reg_edge);
         end
         if (csr_bready) begin
           logic [1:0] resp = listed(write_addr[slot]) ? OKAY : SLVERR;
@@ -990,27 +995,26 @@ module uakari_rpn_tb;
       fail("a stream ready is high in bist mode");
 
     // Register port
-    if (last_reg_edge_saw_reset && (csr_awready || csr_wready || csr_arready || csr_bvalid || csr_rvalid || irq))
+    if (last_reg_edge_saw_reset
+        && (csr_awready || csr_wready || csr_arready || csr_bvalid || csr_rvalid || irq))
       fail("a register port output is high after a reg_clk edge that saw the register reset");
     if (csr_outputs !== csr_outputs_previous && !phase_previous)
       fail("a register port output changed at a clk edge that is not a reg_clk edge");
     csr_outputs_previous = csr_outputs;
 
-    // Register clock phase: high in every cycle while both resets are held and
-    // alternating otherwise. The first cycle after a release may be either.
-    if (both_previous && both) begin
+    // Register clock phase
+    if (both_previous) begin
       if (!reg_clk_phase)
-        fail("reg_clk_phase low while both resets are asserted");
-    end else if (!both_previous) begin
-      if (reg_clk_phase == phase_previous)
-        fail("reg_clk_phase did not alternate");
+        fail("reg_clk_phase low in a cycle after both resets were asserted");
+    end else if (reg_clk_phase == phase_previous) begin
+      fail("reg_clk_phase did not alternate");
     end
 
     // BIST
     if (core_rst && cycle > core_assert_cycle && (mbist_done || mbist_fail))
       fail("mbist_done or mbist_fail high during the core reset");
-    if (!mbist_mode_seen && (mbist_done || mbist_fail))
-      fail("mbist_done or mbist_fail high outside bist mode");
+    if (!bist_ran && (mbist_done || mbist_fail))
+      fail("mbist_done or mbist_fail high with no BIST run since the core reset");
     if (mbist_mode_seen && !core_rst && mbist_fail && bist_expect_mask == 0)
       fail("mbist_fail high with no fault injected");
     if (bist_done_seen && !core_rst && !mbist_done)
@@ -1057,6 +1061,8 @@ module uakari_rpn_tb;
       core_hold = core_reset_length;
     if (cycle == reg_reset_at)
       reg_hold = reg_reset_length;
+    if (!core_rst_n && core_hold == 0)
+      core_pin_release_cycle = cycle;
     core_rst_n = (core_hold == 0);
     reg_rst_n = (reg_hold == 0);
     if (core_hold > 0)
@@ -1087,6 +1093,7 @@ module uakari_rpn_tb;
       result_waiting = 1'b0;
       bist_done_seen = 1'b0;
       bist_done_cycle = NEVER;
+      bist_ran = 1'b0;
     end
     if (!core_rst && core_rst_seen)
       core_release_cycle = cycle;
@@ -1100,7 +1107,12 @@ module uakari_rpn_tb;
     if (mbist_mode && !mbist_mode_seen)
       mbist_mode_cycle = cycle;
     mbist_mode_seen = mbist_mode;
-    if (!armed && both_reset_cycles >= 2) begin
+    if (mbist_mode)
+      bist_ran = 1'b1;
+    // Checks start once both resets have been held for four cycles. By then every
+    // clk flop and, at the full reg_clk rate, every reg_clk flop has seen its
+    // reset, even from a random or all-ones start.
+    if (!armed && both_reset_cycles >= 4) begin
       armed = 1'b1;
       reset_registers();
       reset_irq_model(cycle);
@@ -1244,6 +1256,8 @@ module uakari_rpn_tb;
   // must still be taken.
   int done_reset = -2;
   bit list_cut = 1'b0;
+  bit traffic_on = 1'b0;                  // background register accesses of the back-pressure test
+  bit traffic_busy = 1'b0;
 
   task automatic end_list(int limit, string what);
     longint deadline = cycle + limit;
@@ -1263,6 +1277,7 @@ module uakari_rpn_tb;
       return;
     end
     isr_enable = 1'b0;
+    traffic_on = 1'b0;
     core_reset_length = 8;
     core_reset_request = done_reset + 1;
     result_release_request = 1'b1;
@@ -1271,6 +1286,8 @@ module uakari_rpn_tb;
     while (core_rst)
       @(tick);
     list_cut = 1'b1;
+    while (traffic_busy)
+      @(tick);
     $display("done hand-over of the last target: core reset %0d cycles after its last result beat", done_reset);
     check_irq_matches();
     check_register(ADDR_STATUS);
@@ -1477,9 +1494,9 @@ module uakari_rpn_tb;
     reg_reset_length = length;
     core_reset_request = 0;
     reg_reset_request = 0;
-    while (!(armed))
+    while (!armed)
       @(tick);
-    while (!(!core_rst && !reg_rst))
+    while (core_rst || reg_rst)
       @(tick);
     wait_cycles(4);
     read_value(ADDR_CONFIG, value);
@@ -1494,18 +1511,18 @@ module uakari_rpn_tb;
   task automatic core_reset(int length, int delay = 0);
     core_reset_length = length;
     core_reset_request = delay;
-    while (!(core_rst))
+    while (!core_rst)
       @(tick);
-    while (!(!core_rst))
+    while (core_rst)
       @(tick);
   endtask
 
   task automatic reg_reset(int length, int delay = 0);
     reg_reset_length = length;
     reg_reset_request = delay;
-    while (!(reg_rst))
+    while (!reg_rst)
       @(tick);
-    while (!(!reg_rst))
+    while (reg_rst)
       @(tick);
   endtask
 
@@ -1555,7 +1572,6 @@ module uakari_rpn_tb;
 
   // TEST: A LIST WITH THE INTERRUPT
   task automatic test_list();
-    logic [31:0] value;
     power_up(10);
     write_reg(ADDR_IRQ_ENABLE, 32'h1F);
     isr_enable = 1'b1;
@@ -1563,7 +1579,7 @@ module uakari_rpn_tb;
     // Two targets, edits while the first runs
     load_list(2, 1, 32'h0000_00C5, 32'h0000_0000, 32'h0005_0258, 32'h0000_2EE0, 32'h0001_5DC0);
     start_list();
-    while (!(template_count[0] == TEMPLATE_BEATS))
+    while (template_count[0] < TEMPLATE_BEATS)
       @(tick);
     write_reg(ADDR_CTRL, 32'h1);
     write_reg(ADDR_ANCHORS, 32'h3);
@@ -1597,25 +1613,28 @@ module uakari_rpn_tb;
     // Start right after the list
     reload_list();
     start_list();
-    while (!(template_count[0] > 0))
+    while (template_count[0] == 0)
       @(tick);
     core_reset(8);
     wait_cycles(EVENT_LATENCY + 8);
     check_register(ADDR_STATUS);
     check_register(ADDR_IRQ_STATUS);
-    read_value(ADDR_STATUS, value);
   endtask
 
   // TEST: BACK-PRESSURE ON EVERY STREAM AND ON B AND R
-  bit traffic_on = 1'b0;
-
   task automatic register_traffic();
     logic [11:0] addresses [10] = '{ADDR_ID, ADDR_CONFIG, ADDR_STATUS, ADDR_IRQ_STATUS, ADDR_IRQ_ENABLE,
                                     ADDR_LIST_SLOT1, ADDR_KG_SCALE, ADDR_BOX_SCALE, ADDR_MBIST_STATUS, 12'h044};
     while (traffic_on) begin
       int choice = random_range(0, 9);
-      if (choice < 6) begin
+      if (choice < 3) begin
         check_register(addresses[random_range(0, 9)]);
+      end else if (choice < 6) begin
+        int first = read_post(addresses[random_range(0, 9)]);
+        void'(read_post(addresses[random_range(0, 9)]));
+        read_wait(read_post(addresses[random_range(0, 9)]));
+        if (read_dropped[first % 256])
+          fail("read dropped with no register reset");
       end else if (choice < 9) begin
         int ticket = write_post(choice == 6 ? ADDR_LIST_SLOT1 : ADDR_CLS_SCALE, random_word(),
                                 4'(random_range(0, 15)), random_range(0, 3), random_range(0, 3));
@@ -1627,6 +1646,7 @@ module uakari_rpn_tb;
       end
       wait_cycles(random_range(0, 40));
     end
+    traffic_busy = 1'b0;
   endtask
 
   task automatic test_backpressure();
@@ -1643,6 +1663,7 @@ module uakari_rpn_tb;
     load_list(2, 1, 32'h0000_0049, 32'h0000_0000, 32'h0005_0258, 32'h0000_2EE0, 32'h0001_5DC0);
     start_list();
     traffic_on = 1'b1;
+    traffic_busy = 1'b1;
     fork
       register_traffic();
     join_none
@@ -1741,10 +1762,10 @@ module uakari_rpn_tb;
       int first = write_post(ADDR_KG_SCALE, 32'h0003_0100);
       int second = write_post(ADDR_BOX_SCALE, 32'h0002_0200);
       wait_cycles(40);
+      if (aw_next > second)
+        fail("second write address accepted while the first response was held");
       bready_percent = 100;
       write_wait(second);
-      if (write_aw_cycle[second % 256] <= write_aw_cycle[first % 256] + 2)
-        fail("second write address accepted while the first response was held");
     end
     check_register(ADDR_KG_SCALE);
     check_register(ADDR_BOX_SCALE);
@@ -1795,7 +1816,7 @@ module uakari_rpn_tb;
     // around the set. A clear before or in the cycle of the set leaves the bit
     // set, and a later clear removes it.
     write_reg(ADDR_IRQ_ENABLE, 32'h04);
-    while (!(dma_position == 8))
+    while (dma_position != 8)
       @(tick);
     for (int d = -16; d <= 8; d++) begin
       int position = dma_stop_at;
@@ -1811,7 +1832,7 @@ module uakari_rpn_tb;
         dma_release_request = d;
       end
       write_wait(ticket);
-      while (!(dma_position > position))
+      while (dma_position <= position)
         @(tick);
       accepted = dma_last_accept;
       wait_cycles(EVENT_LATENCY + 8);
@@ -1847,7 +1868,6 @@ module uakari_rpn_tb;
   // TEST: CORE RESET ALONE IN MID-TRAFFIC
   task automatic test_reset_core();
     int length = random_range(8, 40);
-    logic [31:0] value;
     power_up(10);
     write_reg(ADDR_IRQ_ENABLE, 32'h1F);
     isr_enable = 1'b1;
@@ -1856,7 +1876,7 @@ module uakari_rpn_tb;
     start_list();
     begin
       int threshold = random_range(20, 300);
-      while (!(result_count[0] >= threshold))
+      while (result_count[0] < threshold)
         @(tick);
     end
 
@@ -1882,13 +1902,13 @@ module uakari_rpn_tb;
     hold_sources();
     core_reset_length = random_range(400, 420);
     core_reset_request = 0;
-    while (!(core_rst))
+    while (!core_rst)
       @(tick);
     list_begin(1, 1, 1, 32'h0000_0006, 32'h0000_0000, 32'h0004_04B0, 32'h0001_7530, 32'h0000_1F40);
     list_add_target(0, nonzero_seed(), nonzero_seed(), nonzero_seed());
     write_config();
     check_all_registers();
-    while (!(!core_rst))
+    while (core_rst)
       @(tick);
     begin
       int ticket = write_post(ADDR_CTRL, 32'h1);
@@ -1910,18 +1930,17 @@ module uakari_rpn_tb;
     expect_count("targets done seen by the interrupt handler", isr_target_done, 1 - list_cut);
     expect_count("lists done seen by the interrupt handler", isr_list_done, 1 - list_cut);
     expect_count("first result beats checked", first_beats_checked, 5);
-    read_value(ADDR_STATUS, value);
+    check_register(ADDR_STATUS);
   endtask
 
   // TEST: REGISTER RESET ALONE IN MID-TRAFFIC
   task automatic test_reset_reg();
-    logic [31:0] value;
     power_up(10);
     write_reg(ADDR_IRQ_ENABLE, 32'h1F);
     isr_enable = 1'b1;
     load_list(1, 1, 32'h0000_000B, 32'h0000_0000, 32'h0005_0258, 32'h0000_2EE0, 32'h0001_5DC0);
     start_list();
-    while (!(weight_count[0] > 2000))
+    while (weight_count[0] <= 2000)
       @(tick);
 
     // Reset with accesses open
@@ -1935,7 +1954,7 @@ module uakari_rpn_tb;
       wait_cycles(24);
       reg_reset_length = random_range(8, 30);
       reg_reset_request = random_range(0, 3);
-      while (!(master_in_reset))
+      while (!master_in_reset)
         @(tick);
       bready_percent = 100;
       rready_percent = 100;
@@ -1956,7 +1975,7 @@ module uakari_rpn_tb;
     isr_enable = 1'b1;
 
     // Reset while results move
-    while (!(result_count[0] >= 100))
+    while (result_count[0] < 100)
       @(tick);
     reg_reset(random_range(8, 16), 0);
     write_reg(ADDR_IRQ_ENABLE, 32'h1F);
@@ -1966,7 +1985,7 @@ module uakari_rpn_tb;
     expect_count("targets done seen by the interrupt handler", isr_target_done, 1 - list_cut);
     expect_count("lists done seen by the interrupt handler", isr_list_done, 1 - list_cut);
     expect_count("first result beats checked", first_beats_checked, 5);
-    read_value(ADDR_STATUS, value);
+    check_register(ADDR_STATUS);
   endtask
 
   // TEST: RESETS AT MINIMUM LENGTH
@@ -2021,18 +2040,18 @@ module uakari_rpn_tb;
     reg_reset_length = 8;
     core_reset_request = 0;
     reg_reset_request = 0;
-    while (!(reg_rst))
+    while (!reg_rst)
       @(tick);
-    while (!(!reg_rst))
+    while (reg_rst)
       @(tick);
     check_register(ADDR_ID);
     core_reset_length = 8;
     reg_reset_length = 8;
     core_reset_request = 0;
     reg_reset_request = 3;
-    while (!(reg_rst))
+    while (!reg_rst)
       @(tick);
-    while (!(!reg_rst))
+    while (reg_rst)
       @(tick);
     check_register(ADDR_ID);
     check_all_registers();
@@ -2049,7 +2068,7 @@ module uakari_rpn_tb;
       check_register(ADDR_IRQ_STATUS);
       reload_list();
       start_list();
-      while (!(template_count[0] > 0))
+      while (template_count[0] == 0)
         @(tick);
       core_reset(8);
       reload_list();
@@ -2082,14 +2101,14 @@ module uakari_rpn_tb;
       dma_flags[position] = 1'b1;
       dma_stop_at = position;
       start_list();
-      while (!(dma_position == position))
+      while (dma_position != position)
         @(tick);
       dma_release_request = 0;
       core_reset_length = 8;
       core_reset_request = d + 1;
-      while (!(core_rst))
+      while (!core_rst)
         @(tick);
-      while (!(!core_rst))
+      while (core_rst)
         @(tick);
       check_irq_matches();
       write_reg(ADDR_IRQ_STATUS, 32'h1F);
@@ -2119,17 +2138,17 @@ module uakari_rpn_tb;
       end
       result_release_request = 1'b1;
       if (i < 2) begin
-        while (!(reg_rst))
+        while (!reg_rst)
           @(tick);
-        while (!(!reg_rst))
+        while (reg_rst)
           @(tick);
         check_register(ADDR_IRQ_STATUS);
         write_reg(ADDR_IRQ_ENABLE, 32'h1F);
         check_register(ADDR_STATUS);
       end else begin
-        while (!(core_rst))
+        while (!core_rst)
           @(tick);
-        while (!(!core_rst))
+        while (core_rst)
           @(tick);
         check_irq_matches();
         check_register(ADDR_STATUS);
@@ -2141,7 +2160,7 @@ module uakari_rpn_tb;
     // Final start
     load_list(1, 1, 32'h0000_0004, 32'h0000_0000, 32'h0005_0258, 32'h0000_2EE0, 32'h0001_5DC0);
     start_list();
-    while (!(weight_count[0] > 100))
+    while (weight_count[0] <= 100)
       @(tick);
     core_reset(8);
     check_register(ADDR_STATUS);
@@ -2165,7 +2184,7 @@ module uakari_rpn_tb;
     start_list();
 
     // Early TLAST on both streams
-    while (!(dma_position == 21 && search_position == 8))
+    while (dma_position != 21 || search_position != 8)
       @(tick);
     wait_cycles(EVENT_LATENCY + 8);
     check_register(ADDR_IRQ_STATUS);
@@ -2174,7 +2193,7 @@ module uakari_rpn_tb;
 
     // Late TLAST on the template
     dma_stop_at = TEMPLATE_BEATS + 1;
-    while (!(dma_position == TEMPLATE_BEATS + 1))
+    while (dma_position != TEMPLATE_BEATS + 1)
       @(tick);
     wait_cycles(EVENT_LATENCY + 8);
     check_register(ADDR_IRQ_STATUS);
@@ -2184,7 +2203,7 @@ module uakari_rpn_tb;
     // Missing TLAST at the packet ends
     dma_stop_at = NO_STOP;
     search_stop_at = NO_STOP;
-    while (!(dma_position > weight_end && search_position >= SEARCH_BEATS))
+    while (dma_position <= weight_end || search_position < SEARCH_BEATS)
       @(tick);
     wait_cycles(EVENT_LATENCY + 8);
     check_register(ADDR_IRQ_STATUS);
@@ -2199,12 +2218,17 @@ module uakari_rpn_tb;
   endtask
 
   // TEST: MEMORY BIST
-  task automatic wait_bist(string what);
+  // A run that starts at a core reset release ends with mbist_done rising at
+  // the 5,131st clk edge after the pin rises.
+  task automatic wait_bist(string what, bit from_reset);
     longint deadline = cycle + BIST_CYCLES;
     while (!bist_done_seen && cycle < deadline)
       wait_cycles(64);
     if (!bist_done_seen)
       fail($sformatf("%s: mbist_done not high within %0d cycles", what, BIST_CYCLES));
+    else if (from_reset && bist_done_cycle != core_pin_release_cycle + 5131)
+      fail($sformatf("%s: mbist_done rose at clk edge %0d after the core reset pin was released", what,
+                     bist_done_cycle - core_pin_release_cycle));
     wait_cycles(EVENT_LATENCY + 4);
     check_register(ADDR_MBIST_STATUS);
   endtask
@@ -2215,7 +2239,7 @@ module uakari_rpn_tb;
     bist_expect_mask = mask[13:0];
     mbist_request = 1'b1;
     power_up(10);
-    wait_bist("first run");
+    wait_bist("first run", 1'b1);
     check_all_registers();
 
     // Start in bist mode
@@ -2227,22 +2251,32 @@ module uakari_rpn_tb;
 
     // Second run after a core reset
     core_reset(8);
-    wait_bist("after a core reset");
+    wait_bist("after a core reset", 1'b1);
+
+    // Mode dropped during a run, then raised again
+    core_reset(8);
+    wait_cycles(2000);
+    mbist_request = 1'b0;
+    wait_cycles(6000);
+    if (bist_done_seen)
+      fail("mbist_done rose after mbist_mode fell during the run");
+    mbist_request = 1'b1;
+    wait_bist("after mbist_mode rose again", 1'b0);
 
     // Functional mode again
     core_reset_length = 12;
     core_reset_request = 0;
-    while (!(core_rst))
+    while (!core_rst)
       @(tick);
     wait_cycles(4);
     mbist_request = 1'b0;
-    while (!(!core_rst))
+    while (core_rst)
       @(tick);
     wait_cycles(EVENT_LATENCY);
     check_register(ADDR_MBIST_STATUS);
     reload_list();
     start_list();
-    while (!(template_count[0] == TEMPLATE_BEATS))
+    while (template_count[0] < TEMPLATE_BEATS)
       @(tick);
     core_reset(8);
   endtask
@@ -2358,7 +2392,8 @@ module uakari_rpn_tb;
     fork
       begin
         #(real'(watchdog) * period_ns);
-        fail($sformatf("watchdog: test %s still running after %0d cycles (writes %0d/%0d/%0d/%0d, reads %0d/%0d/%0d, dma %0d, search %0d, results %0d left)",
+        fail($sformatf({"watchdog: test %s still running after %0d cycles (writes %0d/%0d/%0d/%0d, ",
+                        "reads %0d/%0d/%0d, dma %0d, search %0d, results %0d left)"},
                        test_name, watchdog, writes_issued, aw_next, w_next, b_next, reads_issued, ar_next, r_next,
                        dma_position, search_position, result_beats.size()));
         $display("BENCH FAIL: %0d errors", errors);
