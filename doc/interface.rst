@@ -330,7 +330,13 @@ and is answered with ``SLVERR``. Every other access is answered with
      - 0
      - [13:0] fail bit of each macro, [16] DONE. Macros 0 and 1 are the template, 2 to 9 the kernel-store banks, 10 to 13 the line buffer
 
-``irq`` is high while any bit of IRQ_STATUS AND IRQ_ENABLE is set. The last
+``irq`` is high while any bit of IRQ_STATUS AND IRQ_ENABLE is set, and
+follows a change of either register within 6 clk cycles. An event (the last
+result beat of a target, a mismatched TLAST, a START while busy) sets its
+IRQ_STATUS bit within 32 clk cycles. STATUS.BUSY reads 1 from the response to
+START until the last result beat of the list, and 0 within 32 clk cycles after
+that beat or after a core reset. TARGETS_DONE reads 0 after a core reset.
+Writes to read-only registers are answered with OKAY and have no effect. The last
 target of a list sets TARGET_DONE and LIST_DONE together. The stream sources
 drive TLAST high on the last beat of every packet.
 
