@@ -34,7 +34,8 @@ every layout, timing-after-tree, power and IR figure is still open.
 | SLVT share | at most 28% of cells | 34 of 78,505 placed cells (0.04%) | place-kg2-2, before the tree |
 | insertion delay, skew | 350 ps (420 ps reg_clk), 80 ps | not run | |
 | static IR drop | 3% at 1.25 times load | not run | |
-| mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 16 of 20 (eight survivors listed below) | sign-off `mutants`, commit 1cf4d2d |
+| mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 17 of 20 (seven survivors listed below) | sign-off `mutants` in CI, commit 9668214 |
+| coverage | 90% of lines and branches | 98.2% of lines, 96.9% of branches | sign-off `coverage` in CI, commit 9668214 |
 
 ## Tools
 
@@ -46,10 +47,11 @@ Icarus Verilog, and Python 3 with numpy. The ASAP7 kit comes with the flow.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model checks, sign-off `lock`, `design`, `bench` and `mutants`, the flow through global placement with its own checks, `signoff run --early` on the placed database, and the bad-input test of the own checks |
+| `make ci` | the test command: model checks, sign-off `lock`, `design`, `bench`, `coverage` and `mutants`, the flow through global placement with its own checks, `signoff run --early` on the placed database, and the bad-input test of the own checks |
 | `make synth`, `make floorplan`, `make place` | flow stages into `build/flow/`, `KG_CHANNELS=3` for the other size |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
-| `make report-place` | timing reports and the layout picture of the placed design |
+| `make report-place` | timing of the placed design in each mode from its sign-off SDC, and the layout picture |
+| `make doc-image` | the README's picture, from the placed database |
 
 `build/` is not committed. Each stage is redone when the content of its inputs
 changes.
@@ -57,7 +59,26 @@ changes.
 ## Open items
 
 - Clock tree synthesis with our own clock script, routing, GDS and `make
-  signoff` are not written yet.
+  signoff` are not written yet, so no figure after the tree exists.
 - Own scripts for the scan shift simulation, the four-state reset check,
-  insertion delay and skew, SLVT share and IR maps are not written yet.
-- Coverage is not in CI yet.
+  insertion delay and skew, SLVT share and IR maps are not written yet. The
+  multicycle paths from `scan_en` and the reset pins in shift and capture
+  wait for the scan simulation's check of the test protocol.
+- The critical placed path is the reset gating of `dma_tready` (-0.5 ps), and
+  16 slew violations remain on the kernel-store read wires. Both are for
+  repair after the tree.
+- Seven mutants survive and still need better tests: the kernel-store collar's
+  write enable stuck at 1 and the kernel-store request enable stuck at 1
+  (both change only macro activity in states the bench does not observe), the
+  correlation array's anchor counter without its reset, the sequencer taking
+  a start in the cycle a register reset arrives, an inverted March element in
+  rpn_mbist (stuck-at faults are still found in either order), the line
+  buffer's row-end flag with one write condition stuck, and a bit of the
+  weight FIFO's read pointer at `kg_start`.
+- The bench never uses targets 4 to 11 of the list (LIST_SLOT0[31:16] and
+  LIST_SLOT1), because a 12-target list does not fit the bench's time budget.
+- Gate-level runs passed on the synthesized netlist from three random starts
+  and all ones. The final netlist does not exist yet.
+- In shift and capture no reg_clk is defined, because the register-clock
+  flops run on scan_clk3 there. Sign-off's sdc check passes with the locked
+  reg_clk entry binding nothing in those modes.
