@@ -2200,6 +2200,16 @@ module uakari_rpn_tb;
     write_reg(ADDR_IRQ_STATUS, 32'h04);
     check_register(ADDR_IRQ_STATUS);
 
+    // Single weight beats into an empty FIFO, on even and odd clk edges
+    for (int i = 0; i < 4; i++) begin
+      wait_cycles(24);
+      while (cycle % 2 != longint'(i % 2))
+        @(tick);
+      dma_stop_at++;
+      while (dma_position != TEMPLATE_BEATS + 2 + i)
+        @(tick);
+    end
+
     // Missing TLAST at the packet ends
     dma_stop_at = NO_STOP;
     search_stop_at = NO_STOP;
