@@ -34,7 +34,7 @@ every layout, timing-after-tree, power and IR figure is still open.
 | SLVT share | at most 28% of cells | 34 of 78,505 placed cells (0.04%) | place-kg2-2, before the tree |
 | insertion delay, skew | 350 ps (420 ps reg_clk), 80 ps | not run | |
 | static IR drop | 3% at 1.25 times load | not run | |
-| mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 17 of 20 (seven survivors listed below) | sign-off `mutants` in CI, commit 9668214 |
+| mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 18 of 20 (survivors listed below) | sign-off `mutants`, `make signoff-function` on the last commit |
 | coverage | 90% of lines and branches | 98.2% of lines, 96.9% of branches | sign-off `coverage` in CI, commit 9668214 |
 
 ## Tools
@@ -67,14 +67,18 @@ changes.
 - The critical placed path is the reset gating of `dma_tready` (-0.5 ps), and
   16 slew violations remain on the kernel-store read wires. Both are for
   repair after the tree.
-- Seven mutants survive and still need better tests: the kernel-store collar's
-  write enable stuck at 1 and the kernel-store request enable stuck at 1
-  (both change only macro activity in states the bench does not observe), the
-  correlation array's anchor counter without its reset, the sequencer taking
-  a start in the cycle a register reset arrives, an inverted March element in
-  rpn_mbist (stuck-at faults are still found in either order), the line
-  buffer's row-end flag with one write condition stuck, and a bit of the
-  weight FIFO's read pointer at `kg_start`.
+- Six mutants survive the CI draw. For five of them no difference at the
+  ports or registers was found, and each was argued from the mutated netlist:
+  the kernel-store collar's BIST write enable stuck at 1 and the kernel-store
+  request enable stuck at 1 (only macro activity changes), the correlation
+  array's anchor counter without its reset (every start clears it), the line
+  buffer's row-end flag with one write condition stuck (never held a second
+  cycle), and an inverted March element bit in rpn_mbist (it acts only after
+  the last March operation). The sixth, the sequencer taking a start in the
+  cycle a register reset arrives, moves the hand-over boundary by one clk
+  cycle. The specification does not yet fix that cycle, so no check can tell
+  the two apart. A seventh survivor, the weight FIFO's read pointer, is now
+  caught by the TLAST run.
 - The bench never uses targets 4 to 11 of the list (LIST_SLOT0[31:16] and
   LIST_SLOT1), because a 12-target list does not fit the bench's time budget.
 - Gate-level runs passed on the synthesized netlist from three random starts
