@@ -662,8 +662,9 @@ workload itself against 2.4%, which is the same 15.1 mV at the unscaled load.
      - 54.8
      - 86.9
 
-The bumps stand on a 50 um grid from (25, 25) um in a VDD and VSS
-checkerboard, VDD at the lower left. The 282.1 x 187.9 um die holds 6 x 4
+The bumps stand on a 50 um grid centred on the die, from (16.05, 18.96) um,
+in a VDD and VSS checkerboard, VDD at the lower left (Bumps, below, gives
+the alignment). The 282.1 x 187.9 um die holds 6 x 4
 bumps, 12 on each net. Each bump therefore carries 86.9 / 12 = 7.2 mA at 1.25
 times the load and serves about 53,000 / 12 = 4,400 um2 of its net, a disc of
 37 um radius.
@@ -810,10 +811,39 @@ the macro through the macro's M8 straps.
 Bumps
 -----
 
+The specification sets the pitch, 50 um, and leaves the grid's origin over
+the block to the block and the SoC. The first grid put the lower-left bump at
+(25, 25) um, which leaves margins of 25 and 7.1 um on the west and east
+edges and 25 and 12.9 um on the south and north. The grid is now centred on
+the die, from (16.05, 18.96) um, with margins of 16.05 um on both sides in x
+and 18.96 um on both sides in y. A die edge's cells can be fed only from one
+side, so the largest margin sets the longest path from a bump to the edge,
+and equal margins make that path as short as the pitch allows: 16.05 um to the
+west and east edges against 25 um before, and 18.96 um to the south and north
+edges against 25 um.
+
+This matters most in the south-west. The line-buffer macros stand from
+x = 18.1 um, and the 16 um strip of logic west of them holds the group 0
+clock stage and the search-intake cells. With the lower-left bump at x = 25
+um, its pad (12.5 to 37.5 um) covered the VDD straps at x = 19.2, 27.2 and
+35.2 um, all over the macros, and the strip's own VDD straps at 3.2 and
+11.2 um lay under no VDD pad. The core M8 straps end 0.5 um before the
+macro, so the strip drew its VDD along those two straps from the logic band
+70 um to the north: about 0.2 ohm/um of M9, or 14 ohm. Run rel read its worst
+VDD drop there. From x = 16.05 um the pad covers 3.55 to 28.55 um, so it
+feeds the strip's strap at 11.2 um as well as the two over the line-buffer
+bank, at y = 18.96 um, 3.6 um above the worst point of run rel. The south
+ends of the pin channels, where the macro clock leaf buffers stand in the
+first row, are 16 um from the bump row instead of 22 um.
+
+The block is signed off with this bump map, so the SoC's bump grid must
+stand at this origin over the block (integration notes, Power).
+
 The bump pads are taken as 25 um, half the pitch. A pad joins every M9 strap
 of its net that it covers, so the sign-off configuration feeds each bump on
 the centre line of every such strap within 12.5 um of the bump centre. That
-is three or four straps a bump, 36 points on VDD and 38 on VSS. The points
+is three straps a bump, 36 points on each net (36 on VDD and 38 on
+VSS with the first origin). The points
 are generated from the placed database. A bump fed at its nearest strap alone
 pushes its whole current into one strap, which doubles the spreading term.
 

@@ -209,3 +209,54 @@ minimum width, which the rule bars below 481 nm; the floorplan of run rel
 held 8,606 of them. With the stacks held to four cuts (commit 86821b7) the
 pads are 366 nm, and the floorplan of variant m5fix has none, with at least
 54 stacks on every macro supply. Sign-off drc has not yet run on it.
+
+Bump alignment
+==============
+
+The routed maps of run rel put the worst VDD drop in the strip of logic west
+of the line-buffer macros. Reading the grid of the floorplan showed why. The
+lower-left VDD bump at (25, 25) um fed the straps at x = 19.2, 27.2 and
+35.2 um, all over line-buffer bank 0, and the strip's own VDD straps at 3.2
+and 11.2 um lay under no VDD pad. The core M8 straps end 0.5 um before the
+macro, so no M8 joins the strip to the fed strap at 19.2 um, and the strip
+drew its VDD along two M9 straps from the logic band, about 70 um to the
+north. The grid was then centred on the die, from (16.05, 18.96) um, as the
+plan (Bumps) derives. Its lower-left pad feeds the strap at 11.2 um as well.
+
+Trial bumpc mapped the clock-tree database of run rel3 (commit 2307354)
+with both bump maps, with flow/ir_maps.tcl and the stated toggle rates (0.2
+a cycle in func, 0.1 in bist) at SS and at 1.0 times the load. The stated
+rates give 38.8 mW of cells in func, about twice the simulated load, so only
+the difference between the columns counts here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode and rail
+     - bumps from (25, 25) um
+     - centred, from (16.05, 18.96) um
+     - worst point with the centred bumps
+   * - func VDD
+     - 2.84% at the strip (16.7, 12.2) um
+     - 2.22%
+     - line-buffer bank 1, macro supply node (47.6, 23.0) um
+   * - func VSS
+     - 1.92%
+     - 1.80%
+     - kernel-store channel of banks 0 and 1 (76.2, 10.8) um
+   * - bist VDD
+     - 2.06%
+     - 2.08%
+     - line-buffer bank 1, macro supply node
+   * - bist VSS
+     - 1.77%
+     - 1.25%
+     - kernel-store channel of banks 0 and 1 (76.8, 3.2) um
+
+The strip's drop went from 17.9 mV to under 10 mV, and the worst VDD point
+is now the supply node of a line-buffer macro, which sits at the same drop
+with either bump map. The channel of kernel-store banks 0 and 1 is the one
+place that the centred map serves worse, because its VSS strap at 79 um is
+no longer under a pad, but it stays below the old worst figure. The layout
+does not depend on the bump map, so the routed figures come from the
+sign-off run of the same database.
