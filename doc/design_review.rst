@@ -12,7 +12,8 @@ in the plan as stated here, and each names the test or run that covers it.
 F1 to F8 came from reading the records of the first full pass
 (signoff-kg2-1), and C1 to C6 from a review of the revised clock-tree section
 against the requirements alone. G1 to G5 came from a review of the revised
-power-grid section against the requirements alone. Rows whose fix is still
+power-grid section against the requirements alone, and B1 to B11 from a
+review of its revised bump alignment against the requirements alone. Rows whose fix is still
 open say so.
 
 .. list-table::
@@ -367,3 +368,73 @@ open say so.
      - The section now gives the shift figure from the scan shift simulation
        beside func. Both checks run on every full pass.
      - Sign-off ir (workload) and ir-maps (all four modes)
+   * - B1
+     - No figure measured the centred origin, and the section called the
+       block signed off with it.
+     - serious
+     - Trial bumpc mapped both origins on a clock-tree database in func,
+       shift and bist, and the section now says that sign-off uses the map.
+     - Trial bumpc; sign-off ir and ir-maps of run rel3
+   * - B2
+     - The placed figures do not show the grid within 3% at the specified
+       load, and bist VSS was already 3.10% on the placed database.
+     - serious
+     - Judged only on the routed database at 1.25 times each mode's
+       simulated load. The row in the pending list stays until it passes.
+     - ir-maps of run rel3 (all four modes)
+   * - B3
+     - The margins were compared with 25 um on every edge, while the east and
+       north margins were 7.1 and 12.9 um.
+     - moderate
+     - The section now calls centring a trade between edges.
+     - none needed
+   * - B4
+     - Same-net bumps stand 100 um apart, so the farthest point from a bump
+       of each net is a corner, 67.7 um (VDD) and 79.1 um (VSS) before and
+       68.7 um for both nets now.
+     - moderate
+     - The section gives both distances and both nets.
+     - Trial bumpc, each rail's worst point with both origins
+   * - B5
+     - A channel east of its same-net bump column may now be up to 9 um
+       farther from its bump.
+     - moderate
+     - The run record gives the worst drop in each channel's south end with
+       both origins. The channel of kernel-store banks 0 and 1 is worse.
+     - Trial bumpc
+   * - B6
+     - The integration notes gave the origin but not the polarity, the
+       100 um repeat or the dependence on the die size.
+     - moderate
+     - The notes now state them and that the sources are ideal at the bumps.
+     - none needed
+   * - B7
+     - The figures assume a pad that joins every strap under it, which the
+       block does not draw.
+     - moderate
+     - The nearest-strap case is given as a bound, 3.12% and 2.90% in func on
+       the clock-tree database at the stated rates. The notes keep the pad
+       connection as a requirement on the top.
+     - Trial bumpc
+   * - B8
+     - The spreading estimate still used three or four straps a pad.
+     - minor
+     - Recomputed for three straps, 16 um apart: 3.0 mV.
+     - none needed
+   * - B9
+     - The worst points of the placed run and of run rel were not told apart.
+     - minor
+     - Each figure names its run.
+     - none needed
+   * - B10
+     - No shift map of this grid was given on a clock-tree database.
+     - minor
+     - Trial bumpc adds shift, and the routed maps give all four modes.
+     - Trial bumpc; ir-maps of run rel3
+   * - B11
+     - The section leaves no share of the limit for the SoC's bump and package
+       drop.
+     - minor
+     - The notes say that the sources are ideal at the bumps and that the
+       margin left under 3% is the SoC's share.
+     - none needed

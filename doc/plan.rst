@@ -693,7 +693,7 @@ derived below.
      - set by
    * - bump spreading in M9 and M8
      - 12.0
-     - 2.8
+     - 3.0
      - M9 pair width and pitch, an M8 strap in every row, the bump feed
    * - pillars from M2 to M9
      - 2.0
@@ -709,7 +709,7 @@ derived below.
      - uneven load, macro feeds, die edges
    * - total
      - 18.9
-     - 3.7
+     - 3.9
      -
 
 Spreading. Per net, M9 has one 2 um strap every 8 um, which is
@@ -725,8 +725,9 @@ centre, the drop at the rim is
      b = 37 um, radius of a bump's area
      a = radius over which the bump feeds the grid
 
-A 25 um pad feeds three or four straps of its net across about 20 um, so
-a is about 5 um and R = 0.255 x 1.5 = 0.39 ohm, or 2.8 mV at 7.2 mA. A bump
+A 25 um pad feeds three straps of its net, whose outer centre lines stand
+16 um apart, so a is about 4 um and R = 0.27 x 1.5 = 0.41 ohm, or 3.0 mV at
+7.2 mA. A bump
 fed at its nearest strap alone has a of about 1 um, the strap width, and
 sees 0.8 ohm, or 5.8 mV. The first grid had one 0.8 um M9 strap of each net
 every 10 um (5 ohm/sq along y) and no M8 across the logic band, so current
@@ -750,7 +751,7 @@ The pillars and rails use at most about a quarter of their shares. A 16 um
 pitch would still hold them (about 1.1 and 1.5 mV), but it would double the
 M9 sheet resistance. The 8 um pitch is therefore set by the spreading share and
 by the macro row, which repeats every five pitches, and the M9 straps are
-already at the kit's 2 um maximum width. The estimates sum to 3.7 mV against
+already at the kit's 2 um maximum width. The estimates sum to 3.9 mV against
 12.5 mV measured in the grid trial below, on an earlier form of the grid. They leave out the macro feeds, the
 die edges, where a bump's area is one-sided, and any crowding of load beyond
 the factor of two, so they show which part sets each size, and the measured
@@ -815,12 +816,15 @@ The specification sets the pitch, 50 um, and leaves the grid's origin over
 the block to the block and the SoC. The first grid put the lower-left bump at
 (25, 25) um, which leaves margins of 25 and 7.1 um on the west and east
 edges and 25 and 12.9 um on the south and north. The grid is now centred on
-the die, from (16.05, 18.96) um, with margins of 16.05 um on both sides in x
-and 18.96 um on both sides in y. A die edge's cells can be fed only from one
-side, so the largest margin sets the longest path from a bump to the edge,
-and equal margins make that path as short as the pitch allows: 16.05 um to the
-west and east edges against 25 um before, and 18.96 um to the south and north
-edges against 25 um.
+the die, from (16.05, 18.96) um, with margins of 16.05 um in x and 18.96 um
+in y on both sides. This is a trade between edges: the west and south edges
+gain 9 and 6 um, and the east and north edges lose as much.
+
+Because the nets alternate, a net's bumps stand 100 um apart along each row
+and column, and the point of the die farthest from a bump of its net lies in
+a corner. With the first origin that distance was 67.7 um for VDD (north-west)
+and 79.1 um for VSS (south-west). Centred, it is 68.7 um for both nets, at two
+corners each, so the worse net gains 10 um and VDD loses 1 um.
 
 This matters most in the south-west. The line-buffer macros stand from
 x = 18.1 um, and the 16 um strip of logic west of them holds the group 0
@@ -836,8 +840,17 @@ bank, at y = 18.96 um, 3.6 um above the worst point of run rel. The south
 ends of the pin channels, where the macro clock leaf buffers stand in the
 first row, are 16 um from the bump row instead of 22 um.
 
-The block is signed off with this bump map, so the SoC's bump grid must
-stand at this origin over the block (integration notes, Power).
+Sign-off ir and our own maps use exactly this bump map, so the SoC's bump
+grid must stand at this origin over the block, with VDD at the lower-left
+bump (integration notes, Power). Trial bumpc mapped both origins on the
+clock-tree database of run rel3 at the stated toggle rates (runs, Power grid
+across the core). The centred map lowered the worst func drop from 2.84% to
+2.22% (VDD) and 1.92% to 1.80% (VSS), the bist VSS drop from 1.77% to 1.25%,
+and the shift VSS drop from 1.60% to 1.06%, and left bist and shift VDD
+within 0.04 points. The channel of kernel-store banks 0 and 1 is the one
+place it serves worse, since its VSS strap at x = 79 um is no longer under a
+pad. Fed at the nearest strap alone, the same database reads 3.12% and 2.90%
+in func, which bounds a pad that joins only one strap.
 
 The bump pads are taken as 25 um, half the pitch. A pad joins every M9 strap
 of its net that it covers, so the sign-off configuration feeds each bump on

@@ -252,11 +252,67 @@ the difference between the columns counts here.
      - 1.77%
      - 1.25%
      - kernel-store channel of banks 0 and 1 (76.8, 3.2) um
+   * - shift VDD (1.0 a scan clock cycle)
+     - 1.87%
+     - 1.91%
+     - line-buffer bank 1, macro supply node
+   * - shift VSS
+     - 1.60%
+     - 1.06%
+     - kernel-store bank 4 edge (194.5, 44.3) um
+   * - func VDD, each bump fed at its nearest strap only
+     -
+     - 3.12%
+     - the strip (16.7, 12.2) um
+   * - func VSS, nearest strap only
+     -
+     - 2.90%
+     - line-buffer bank 0 (26.5, 23.4) um
+
+The south ends of the pin channels (y below 12 um), worst VSS drop in mV at
+the stated rates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel
+     - func, first origin
+     - func, centred
+     - bist, first origin
+     - bist, centred
+   * - line buffer (x = 35 to 39 um)
+     - 10.2
+     - 8.3
+     - 7.9
+     - 6.1
+   * - kernel store, banks 0 and 1 (75 to 79 um)
+     - 1.1
+     - 11.3
+     - 0.7
+     - 7.9
+   * - banks 2 and 3 (115 to 119 um)
+     - 5.6
+     - 4.9
+     - 3.3
+     - 2.9
+   * - banks 4 and 5 (163 to 167 um)
+     - 1.4
+     - 1.2
+     - 0.9
+     - 0.8
+   * - banks 6 and 7 (203 to 207 um)
+     - 8.3
+     - 3.3
+     - 5.8
+     - 2.1
 
 The strip's drop went from 17.9 mV to under 10 mV, and the worst VDD point
 is now the supply node of a line-buffer macro, which sits at the same drop
 with either bump map. The channel of kernel-store banks 0 and 1 is the one
 place that the centred map serves worse, because its VSS strap at 79 um is
-no longer under a pad, but it stays below the old worst figure. The layout
+no longer under a pad, but it stays below the old worst figure of each rail. Shift
+stays the lighter load with either map. A pad that joins only its nearest
+strap would put func over 3% even at this load, so the pad connection stays a
+requirement on the top. The layout
 does not depend on the bump map, so the routed figures come from the
 sign-off run of the same database.
