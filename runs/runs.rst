@@ -170,3 +170,13 @@ extracted. The SRAM views are typical only and carry a 10% derate.
      - 
      - 
      - :doc:`power_grid`
+   * - bumpc
+     - f4211be (bump map), clock-tree database of rel3
+     - IR maps at the stated rates with both bump origins
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`power_grid`
