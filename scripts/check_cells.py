@@ -77,6 +77,20 @@ def port_of(net):
     return terms[0].getName() if len(terms) == 1 else None
 
 
+def output_port(net):
+    # The output port that a net reaches, through the port buffer that the stitch puts on
+    # each scan output.
+    while net is not None:
+        terms = net.getBTerms()
+        if len(terms) == 1:
+            return terms[0].getName()
+        sinks = [term for term in net.getITerms() if not term.isOutputSignal()]
+        if len(sinks) != 1 or not is_repeater(sinks[0].getInst()) or output(sinks[0].getInst()) is None:
+            return None
+        net = output(sinks[0].getInst()).getNet()
+    return None
+
+
 phase_by_net = {}
 
 
@@ -166,7 +180,7 @@ for index in range(CHAINS):
             for gate in gates:
                 out_net = output(gate).getNet() if output(gate) else None
                 others = [term.getNet() for term in inputs(gate) if term.getNet() is not None and root(term.getNet()) != net]
-                if out_net is not None and port_of(out_net) == f"scan_out[{index}]" \
+                if out_net is not None and output_port(out_net) == f"scan_out[{index}]" \
                         and len(others) == 1 and root(others[0]) == test_mode:
                     ended = True
             if not ended:
