@@ -316,3 +316,49 @@ strap would put func over 3% even at this load, so the pad connection stays a
 requirement on the top. The layout
 does not depend on the bump map, so the routed figures come from the
 sign-off run of the same database.
+
+Routed figures with the centred bumps
+=====================================
+
+Run rel3 (``make signoff`` from a clean checkout, flow at commit 2307354,
+sign-off at commit 97c9b75, whose flow inputs are the same) is the first full
+pass with the centred bump map and a readable netlist. Sign-off ``ir`` at the
+workload printed::
+
+    FAIL  ir           0 of 3 items passed
+            fail drop/VDD: 2.4219 % (at most 2.4), 15.3 mV at u_line_buffer/u_bank1/clock_leaf7238 (37.8, 2.43)
+            fail drop/VSS: 2.4635 % (at most 2.4), 15.5 mV at clkbuf_3_0_0_group1_tree (76.518, 33.48)
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off ir at the workload
+     - first grid (signoff-kg2-1)
+     - new grid, first bump origin (rel-renamed)
+     - new grid, centred bumps (rel3)
+     - limit
+   * - VDD
+     - 18.0%
+     - 3.06%
+     - 2.42%
+     - 2.4%
+   * - VSS
+     - 20.5%
+     - 2.49%
+     - 2.46%
+     - 2.4%
+
+The strip west of the line-buffer macros, which set the VDD figure of run
+rel, now reads at most 10 mV. Both rails are now limited by the pin
+channels, which are 4.4 um wide and fed only along the M9 pair over them:
+the south end of the line-buffer channel (15.3 mV on VDD and 13.8 mV on VSS,
+at the macro clock leaf buffers in the first row), the channel of
+kernel-store banks 0 and 1 (15.5 mV on VSS at the group 1 tree buffers at
+y = 33.5 um, where the VSS strap at x = 79 um lies 0.4 um outside the pad of
+the bump at (66.05, 18.96) um), and the channel of banks 6 and 7 (13 mV on
+VDD). Each of these spots holds clock-tree buffers, which switch every
+cycle. The three attempts that the closure rules ask for have now been made
+(the grid, the placement density and the bump alignment), so the rows in
+the pending list keep these figures. The next step would act on the
+channels themselves: keep the group trees' buffers out of them, or put each
+channel's pair under a pad.

@@ -180,3 +180,13 @@ extracted. The SRAM views are typical only and carry a 10% derate.
      - 
      - 
      - :doc:`power_grid`
+   * - rel3
+     - flow 2307354, sign-off 97c9b75 (same flow inputs)
+     - GDS, views, ECO, full sign-off (SIGNOFF FAIL, 18 checks passed)
+     - +11.4 (sign-off, worst of every mode and corner)
+     - 0
+     - +2.8 (sign-off, worst of every mode and corner)
+     - 0
+     - 0 (router and ECO); M5.W.3 clean (deck, 111 windows)
+     - 11,388
+     - :doc:`power_grid`

@@ -9,7 +9,7 @@ as 16-bit scores and box offsets on a 64-bit AXI4-Stream. The block is flat,
 in ASAP7 at 1.125 GHz, with 14 SRAM macros, and is tested with four-phase
 staggered scan shift and memory BIST.
 
-![Routed layout of run rel, cell density (make doc-image-routed)](doc/images/routed.png)
+![Routed layout of run rel, cell density (make doc-image-routed); run rel3 has the same floorplan](doc/images/routed.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the signals between units in
@@ -19,43 +19,51 @@ in [doc/interface.rst](doc/interface.rst), the signals between units in
 
 ## Status
 
-The design is **not signed off**, and release 1.0 has not been made. The
-last full pass is run rel: `make signoff` from a clean checkout of commit
-5802bd6, where sign-off's `lock` comparison ran and passed. It reached the
-GDS, the ECO stage and the hand-off views and ended in SIGNOFF FAIL with 15
-checks passed. Setup and hold were met in every mode at SS, TT and FF, the
-clock tree met its insertion, skew and port-skew targets, and routing left no
-marker. Its routed netlist, however, held 376 clock-tree cells and wires of
-one name, so every check that reads the netlist (rtl, equiv, structure,
-crossings, power, ir, the gate-level bench) and our own netlist simulations
-stopped with an error. Those names are distinct since commit 20251a7, and the
-run of commit 86821b7 (rel2, with the four-cut macro stacks as well) had
-reached detailed routing when this was written.
-Release 1.0 will be named here with its commit once a full pass of a
-readable netlist has run. Each miss stands in `signoff/pending` with its
-figure, and the [run records](runs/runs.rst) give the details.
+Release 1.0 is commit 97c9b75. The design is **not signed off**.
+
+The release run is rel3: `make signoff SIGNOFF_FLAGS=--record` from a clean
+checkout under the project's usual place, where sign-off's `lock` comparison
+ran and passed. Its flow ran at commit 2307354 and its sign-off at commit
+97c9b75, whose flow inputs are the same (the later commits changed the bump
+map of the sign-off configuration, its patience, and documents). It ended in
+SIGNOFF FAIL with 18 checks passed. Six checks (gatesim, equiv, structure,
+crossings, parasitics, electrical) and the drc item M5.W.3 failed only on
+pending rows of run rel under which nothing failed any more, so those rows
+are removed. What stays open:
+
+| row | figure in rel3 | limit |
+|---|---|---|
+| ir drop VDD | 2.42% at the workload, south end of the line-buffer pin channel | 2.4% |
+| ir drop VSS | 2.46%, channel of kernel-store banks 0 and 1 | 2.4% |
+| rtl registers and macros (`tool:`) | in the full run the check fell back to a second read after 80 minutes and flagged 235 registers and 24 macro inputs behind 49 unpartnered RTL registers; the same command with `--only rtl` on the same database matched every register and macro input twice (263 and 320 s), which stands in | proved |
+| check-cells | failed at the scan-output port buffers; fixed in 5045928 and passing on rel3's database by hand | pass |
+| ir-maps, mode-selftest, eco-report | not judged: two copies of the own checks ran at once on one build folder and interfered | pass |
+
+The IR rows carry three recorded attempts (the grid, placement density 0.50
+and the bump grid centred on the die) in the [grid record](runs/power_grid.rst).
+Every row is in `signoff/pending` with its figure.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| target cycles (one full-size target) | at most 1,562,500 | 1,246,451 | rel, sign-off `bench` (`test=workload` on the RTL) |
-| cells of the synthesized netlist | planned 50,000, ceiling 100,000 | 81,678 | rel, sign-off `size` and `record` |
-| setup, all modes and corners | met | met, worst +4.1 ps (func and bist at SS) | rel, sign-off `slack` and `make eco-report` |
-| hold, all modes and corners | met | met, worst +5.1 ps (every mode at FF) | rel, sign-off `slack` and `make eco-report` |
-| outline | 1.5:1, 54% utilization | die 282.096 x 187.920 um (1.501:1, 53,011.5 um2), 54.03% at the floorplan | rel, sign-off `record`, `check-floorplan-final` |
-| scan chains | 16, four a phase, within 2% | 16 chains of 705 to 710 flops, 0.71% apart, four a phase | rel, `check-cells` on the routed database |
-| SLVT share | at most 28% of cells | 1.03% (844 of 81,804 cells) | rel, `check-cells` |
-| insertion delay at SS | 350 ps on clk, 420 ps on reg_clk | clk 322.6 ps, reg_clk 267.6 ps (FF: 217.0 and 166.2 ps) | rel, `report-clock` on the routed database |
-| skew at SS | 80 ps | clk 75.2 ps, reg_clk 5.5 ps (FF: 56.3 and 5.6 ps); port registers pass sign-off `clocks` | rel, `report-clock`, sign-off `clocks` |
-| static IR drop | 3% at 1.25 times load (2.4% at the workload) | sign-off at the workload: VDD 3.06%, VSS 2.49%; own maps at 1.25 times simulated load: func 3.38/2.86%, shift 2.22/1.89%, capture 2.20/1.86%, bist 4.02/3.73% (VDD/VSS); 18.0/20.5% with the first grid | rel-renamed, a copy of the routed database of rel with the clashing nets renamed, [grid record](runs/power_grid.rst) |
-| slew, capacitance, port buffers | none over | 2 slew pins at 0.3597 ns against 0.32 ns; 18 scan ports without a buffer (fixed in the stitch since commit f88bce6) | rel, sign-off `electrical` |
-| routing and DRC | clean | no routing marker; M7.W.2 clean; 418 M5.W.3 markers over kernel-store bank 0 | rel, sign-off `routing` and `drc` |
-| cell area | (for the IR figures) | 11,474 um2 (12,047 in signoff-kg2-1) | rel, sign-off `record` |
-| RTL against netlist | proved | every register and macro input matched, equiv 6 of 6 (not judged in rel itself, whose netlist was unreadable) | rel-renamed, sign-off `rtl` and `equiv` |
-| mutants | 26 of 30, 14 of 20 in control logic | passed | rel, sign-off `mutants` |
-| coverage | 90% of lines and branches | passed | rel, sign-off `coverage` |
+| target cycles (one full-size target) | at most 1,562,500 | 1,246,451 | rel3, sign-off `bench` |
+| cells of the synthesized netlist | planned 50,000, ceiling 100,000 | 81,678 | rel3, sign-off `size` and `record` |
+| setup, all modes and corners | met | met, worst +11.4 ps | rel3, sign-off `slack` |
+| hold, all modes and corners | met | met, worst +2.8 ps | rel3, sign-off `slack` |
+| outline | 1.5:1, 54% utilization | die 282.096 x 187.920 um (1.501:1), 54.03% at the floorplan | rel3, `check-floorplan-final` |
+| scan chains | 16, four a phase, within 2% | 16 chains of 705 to 710 flops, 0.71% apart, four a phase; the shift simulation of the routed netlist passed | rel3, `scan-shift`; `check-cells` by hand |
+| SLVT share | at most 28% of cells | 1.06% (861 of 81,555) | rel3, `check-cells` |
+| insertion delay at SS | 350 ps on clk, 420 ps on reg_clk | clk 312.1 ps, reg_clk 292.3 ps (FF: 215.3 and 184.6 ps) | rel3, `report-clock` |
+| skew at SS | 80 ps | clk 64.2 ps, reg_clk 7.0 ps (FF: 52.2 and 6.6 ps); sign-off `clocks` passed | rel3 |
+| static IR drop | 3% at 1.25 times load (2.4% at the workload) | sign-off at the workload: VDD 2.42%, VSS 2.46%; own maps not judged in rel3 | rel3, sign-off `ir` |
+| slew, capacitance, port buffers | none over | none | rel3, sign-off `electrical` |
+| routing and DRC | clean | no routing marker; drc clean on the 111 windows drawn | rel3, sign-off `routing` and `drc` |
+| cell area | (for the IR figures) | 11,388 um2 | rel3, sign-off `record` |
+| power at the workload | (for the IR figures) | 39.6 mW | rel3, sign-off `power` |
+| RTL against netlist | proved | equiv passed; rtl matched every register when run alone (see above) | rel3 |
+| gate-level bench, BIST | every run passes | all 48 runs of the 12 tests passed on the routed netlist, BIST with its injected faults among them | rel3, sign-off `gatesim` |
 
 `runs/signoff.csv` is written by `make signoff SIGNOFF_FLAGS=--record` and
-holds the figures of run rel.
+holds the figures of run rel3.
 
 ### RTL freeze
 
@@ -111,24 +119,14 @@ which repeats every bench run (the two BIST runs among them) on that netlist.
 
 These are the next work, in the order we expect to take them.
 
-- Full pass of a readable netlist. Run rel2 (the name fix, port buffers,
-  the macro stack check and the ECO's slew repair at every SS session) is
-  the next `make signoff SIGNOFF_FLAGS=--record`, and release 1.0 follows
-  from it, signed off or not.
-- IR drop. The new grid reads 3.06% (VDD) and 2.49% (VSS) at the workload
-  against 2.4%, and 3.38/2.86% in func and 4.02/3.73% in bist at 1.25 times
-  against 3% (rel-renamed). The worst spots are the logic strip west of the
-  line-buffer macros and the south ends of the kernel-store pin channels,
-  which the macro row cuts off from the east. A placement density of 0.50
-  lowered those rails on the placed database (trial dens50), and more M9
-  over the two spots is the other half of the next attempt.
-- DRC rule M5.W.3. 418 markers in run rel, each a 480 nm M5 pad of a
-  five-cut macro stack. The stacks are held to four cuts since commit
-  86821b7, whose floorplan has no such pad; sign-off drc on it is still to
-  come.
-- Slew. Two pins at 0.3597 ns against 0.32 ns at SS, on a flow hold buffer's
-  net that the later hold repairs changed. The ECO now repairs slew in every
-  SS session, not yet run.
+- A full pass of the current commit with the own checks run once, to judge
+  ir-maps, mode-selftest, eco-report and check-cells.
+- IR drop. The pin channels set both rails now. Each holds clock-tree
+  buffers and is fed only along its M9 pair; the next step is to keep the
+  group trees' buffers out of the channels or put each channel's pair under
+  a pad.
+- The rtl `tool:` row: run the check again in a full pass to see whether its
+  fallback read recurs.
 - Five mutants survive the CI draw, three of the 30 and two of the 20. For
   each, no difference at the ports or registers was found, argued from the
   mutated netlist: the kernel-store collar's BIST write enable stuck at 1
@@ -137,8 +135,7 @@ These are the next work, in the order we expect to take them.
   start clears it), the line buffer's row-end flag with one write condition
   stuck (never held a second cycle), and an inverted March element bit in
   rpn_mbist (it acts only after the last March operation).
-- The 12-target list run makes sign-off's gatesim longer on the final
-  netlist; its time on the routed netlist is not yet measured.
+- Sign-off took about 2 hours in rel3 (gatesim and drc are the longest), against 1 for the flow to the GDS.
 - In shift and capture no reg_clk is defined, because the register-clock
   flops run on scan_clk3 there. Sign-off's sdc check passes with the locked
   reg_clk entry binding nothing in those modes.
