@@ -362,3 +362,44 @@ cycle. The three attempts that the closure rules ask for have now been made
 the pending list keep these figures. The next step would act on the
 channels themselves: keep the group trees' buffers out of them, or put each
 channel's pair under a pad.
+
+``make ir-maps`` was run alone on the routed database of rel3 after the full
+run, whose own copy of the check had been disturbed by a second copy of the
+own checks on the same build folder. Each mode's load comes from a
+simulation of the routed netlist, at SS and 1.25 times the load. The maps
+and ir_summary.csv in images/ir_rel3 are written by flow/ir_maps.tcl and
+scripts/ir_report.py.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - cells (mW)
+     - VDD
+     - VSS
+     - worst point
+   * - func
+     - 20.50
+     - 2.87% (3.38% in rel-renamed)
+     - 2.59% (2.86%)
+     - line-buffer bank 1 supply node (VDD), group 1 tree buffer in the channel of kernel-store banks 0 and 1 (VSS)
+   * - shift
+     - 5.83
+     - 2.29%
+     - 1.26%
+     - line-buffer bank 1 supply node
+   * - capture
+     - 3.05
+     - 2.27%
+     - 1.21%
+     - line-buffer bank 1 supply node
+   * - bist
+     - 15.70
+     - 4.13% (4.02%)
+     - 3.83% (3.73%)
+     - macro clock leaf buffers at the south ends of the channels of banks 6 and 7 (VDD) and 0 and 1 (VSS)
+
+Func, shift and capture now pass 3%, and correlation is the heavier of the
+correlation and shift loads. Bist does not: its collars switch in the same
+channels whose ends hold the macro clock leaf buffers, which is the channel
+problem named above.

@@ -37,7 +37,8 @@ are removed. What stays open:
 | ir drop VSS | 2.46%, channel of kernel-store banks 0 and 1 | 2.4% |
 | rtl registers and macros (`tool:`) | in the full run the check fell back to a second read after 80 minutes and flagged 235 registers and 24 macro inputs behind 49 unpartnered RTL registers; the same command with `--only rtl` on the same database matched every register and macro input twice (263 and 320 s), which stands in | proved |
 | check-cells | failed at the scan-output port buffers; fixed in 5045928 and passing on rel3's database by hand | pass |
-| ir-maps, mode-selftest, eco-report | not judged: two copies of the own checks ran at once on one build folder and interfered | pass |
+| ir-maps | run again alone on rel3's database: bist 4.13/3.83% at 1.25 times its simulated load, at the kernel-store channels' clock leaf buffers; func, shift and capture pass | 3% |
+| mode-selftest, eco-report | not judged: two copies of the own checks ran at once on one build folder and interfered | pass |
 
 The IR rows carry three recorded attempts (the grid, placement density 0.50
 and the bump grid centred on the die) in the [grid record](runs/power_grid.rst).
@@ -54,7 +55,7 @@ Every row is in `signoff/pending` with its figure.
 | SLVT share | at most 28% of cells | 1.06% (861 of 81,555) | rel3, `check-cells` |
 | insertion delay at SS | 350 ps on clk, 420 ps on reg_clk | clk 312.1 ps, reg_clk 292.3 ps (FF: 215.3 and 184.6 ps) | rel3, `report-clock` |
 | skew at SS | 80 ps | clk 64.2 ps, reg_clk 7.0 ps (FF: 52.2 and 6.6 ps); sign-off `clocks` passed | rel3 |
-| static IR drop | 3% at 1.25 times load (2.4% at the workload) | sign-off at the workload: VDD 2.42%, VSS 2.46%; own maps not judged in rel3 | rel3, sign-off `ir` |
+| static IR drop | 3% at 1.25 times load (2.4% at the workload) | sign-off at the workload: VDD 2.42%, VSS 2.46%; own maps at 1.25 times simulated load (VDD/VSS): func 2.87/2.59%, shift 2.29/1.26%, capture 2.27/1.21%, bist 4.13/3.83%; correlation is the heavier of correlation and shift | rel3, sign-off `ir`, `make ir-maps` alone on its database ([maps](runs/images/ir_rel3)) |
 | slew, capacitance, port buffers | none over | none | rel3, sign-off `electrical` |
 | routing and DRC | clean | no routing marker; drc clean on the 111 windows drawn | rel3, sign-off `routing` and `drc` |
 | cell area | (for the IR figures) | 11,388 um2 | rel3, sign-off `record` |
