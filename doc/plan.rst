@@ -804,6 +804,33 @@ so that the stacks pass beside them. They carry current across the macro row,
 where the core M8 straps stop. A halo of 0.5 um keeps the ends of the core M8
 straps clear of the macro's own.
 
+A pin channel's strap pair does not join the macro row across the channel.
+Each strap reaches only the macro on its own side, pdngen trims each macro
+strap back to the last M9 strap of its net, and the core M8 straps do not
+fit in a 4.40 um channel. So neither net crossed a channel or a back-to-back
+gap in M8, and each column of banks drew one of its nets along the M9
+straps from the logic band. In run rel3, line-buffer bank 1 took its 1.43 mA
+of VDD from 40 um to the north and read 15.0 mV at its supply node, against
+2.0 mV for bank 0, which stands under a VDD pad on the other side of the
+channel. The channel strap itself carried up to 1.1 mA from the bump at
+(16.05, 18.96) um to the logic band, so the channel cells sat at 11 to 15 mV.
+
+The grid script therefore bridges every pin channel and back-to-back gap in
+M8. Facing banks are mirrored alike and have the same height, so their M8
+straps stand at the same heights, and each strap is extended across the gap
+to its partner. A bridge is left out where it would come within 0.04 um of
+an M8 shape of the other net (the channel pillars' pads and the other net's
+straps) or where a pad of its own net would stick out of it. The channel
+pillars leave room for about one strap in five in a pin channel (10 to 13 a
+net between line-buffer banks, 22 to 24 between kernel-store banks). The
+back-to-back gaps hold no pillars, so every strap there is bridged. That
+makes 665 bridges over eight facing pairs, each 0.19 um wide and 6.2 to 7.5
+um long. Twelve bridges of 7.5 um join a line-buffer pair at about 1.3 ohm on
+each net. The bridges lie on M8 only and add no vias, so placement and
+signal routing are unchanged. The gap of 10.2 um between kernel-store banks
+3 and 4, and the step between line-buffer bank 1 and kernel-store bank 0,
+which differ in height, have no bridges.
+
 Where a channel strap overlaps a macro edge, pdngen removes the M4 stacks
 under it and warns (PDN-0195). The flow at commit f4f622d printed the 1,000
 of these warnings that the message limit allows. Such a strap still reaches

@@ -89,6 +89,128 @@ foreach inst [$block getInsts] {
   add_pdn_connect -grid $grid -layers {M8 M9} -cut_pitch 0.114
 }
 
+# CHANNEL BRIDGES
+# Each strap of a channel pair reaches only the macro on its own side, and the macros' M8
+# straps end at the macro edges, so without a bridge neither net crosses a pin channel or a
+# back-to-back gap in M8. Each macro strap is therefore joined to the strap at the same height
+# in the facing macro, which is mirrored alike, wherever the bridge keeps 0.04 um from every
+# M8 shape of the other net and from the edges of its own net's pillar pads.
+proc bridge_pin_channels {args} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set m8 [[ord::get_db_tech] findLayer M8]
+  set spacing [expr {round(0.04 * $dbu)}]
+  set overlap [expr {round(0.1 * $dbu)}]
+  set strap_width [expr {round(0.19 * $dbu)}]
+  set min_length [expr {round(1.0 * $dbu)}]
+  set max_gap [expr {round(6.0 * $dbu)}]
+  set margin [expr {round(0.5 * $dbu)}]
+
+  foreach net_name {VDD VSS} {
+    set straps($net_name) {}
+    set pads($net_name) {}
+    foreach wire [[$block findNet $net_name] getSWires] {
+      foreach box [$wire getWires] {
+        set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        if {![$box isVia]} {
+          if {[$box getTechLayer] eq $m8} {
+            lappend straps($net_name) $rect
+          }
+          continue
+        }
+        set via [expr {[$box getBlockVia] ne "NULL" ? [$box getBlockVia] : [$box getTechVia]}]
+        foreach shape [$via getBoxes] {
+          if {[$shape getTechLayer] eq $m8} {
+            lappend pads($net_name) $rect
+            break
+          }
+        }
+      }
+    }
+  }
+
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros [$inst getBBox]
+    }
+  }
+
+  set count 0
+  foreach west $macros {
+    foreach east $macros {
+      set gap [expr {[$east xMin] - [$west xMax]}]
+      if {$gap <= 0 || $gap > $max_gap || [$east yMin] != [$west yMin] || [$east yMax] != [$west yMax]} {
+        continue
+      }
+      foreach net_name {VDD VSS} other {VSS VDD} {
+        set wire [lindex [[$block findNet $net_name] getSWires] 0]
+        set west_ends {}
+        set east_starts {}
+        foreach strap $straps($net_name) {
+          lassign $strap x0 y0 x1 y1
+          if {$y1 - $y0 != $strap_width || $x1 - $x0 < $min_length || $y0 < [$west yMin] || $y1 > [$west yMax]} {
+            continue
+          }
+          if {$x0 >= [$west xMin] - $margin && $x1 <= [$west xMax] + $margin} {
+            dict set west_ends "$y0 $y1" $x1
+          } elseif {$x0 >= [$east xMin] - $margin && $x1 <= [$east xMax] + $margin} {
+            dict set east_starts "$y0 $y1" $x0
+          }
+        }
+
+        # Shapes near this pair
+        set foreign {}
+        foreach shape [concat $straps($other) $pads($other)] {
+          if {[lindex $shape 2] >= [$west xMin] && [lindex $shape 0] <= [$east xMax]} {
+            lappend foreign $shape
+          }
+        }
+        set own {}
+        foreach shape $pads($net_name) {
+          if {[lindex $shape 2] >= [$west xMin] && [lindex $shape 0] <= [$east xMax]} {
+            lappend own $shape
+          }
+        }
+
+        dict for {span west_end} $west_ends {
+          if {![dict exists $east_starts $span]} {
+            continue
+          }
+          lassign $span y0 y1
+          set x0 [expr {$west_end - $overlap}]
+          set x1 [expr {[dict get $east_starts $span] + $overlap}]
+          set clear 1
+          foreach shape $foreign {
+            lassign $shape sx0 sy0 sx1 sy1
+            if {$sx1 + $spacing > $x0 && $sx0 - $spacing < $x1 && $sy1 + $spacing > $y0 && $sy0 - $spacing < $y1} {
+              set clear 0
+              break
+            }
+          }
+          # Between the strap ends, a pad of the net may lie wholly inside the bridge, since it
+          # then adds no step.
+          set east_start [dict get $east_starts $span]
+          foreach shape $own {
+            lassign $shape sx0 sy0 sx1 sy1
+            if {$sx1 > $west_end && $sx0 < $east_start && $sy1 + $spacing > $y0 && $sy0 - $spacing < $y1
+                && ($sy0 < $y0 || $sy1 > $y1)} {
+              set clear 0
+              break
+            }
+          }
+          if {$clear} {
+            odb::dbSBox_create $wire $m8 $x0 $y0 $x1 $y1 STRIPE
+            incr count
+          }
+        }
+      }
+    }
+  }
+  utl::info FLW 948 "$count M8 bridges across pin channels and back-to-back gaps"
+}
+trace add execution pdngen leave bridge_pin_channels
+
 # CHECKS
 # The flow calls pdngen once this file is read, and the trace checks its result. Every M7
 # shape of the grid must be at most 640 nm wide, which the router does not hold supply
