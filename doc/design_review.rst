@@ -13,8 +13,10 @@ F1 to F8 came from reading the records of the first full pass
 (signoff-kg2-1), and C1 to C6 from a review of the revised clock-tree section
 against the requirements alone. G1 to G5 came from a review of the revised
 power-grid section against the requirements alone, and B1 to B11 from a
-review of its revised bump alignment against the requirements alone. Rows whose fix is still
-open say so.
+review of its revised bump alignment against the requirements alone. K1 to
+K6 came from a review of the section on the M8 bridges across the pin
+channels, against the requirements alone. Rows whose fix is still open say
+so.
 
 .. list-table::
    :header-rows: 1
@@ -438,3 +440,47 @@ open say so.
      - The notes say that the sources are ideal at the bumps and that the
        margin left under 3% is the SoC's share.
      - none needed
+   * - K1
+     - The section put line-buffer bank 1 at 15.0 mV, while trial bumpc on the
+       same database read 2.22% (14.0 mV) as the worst func VDD drop.
+     - moderate
+     - The two were taken at different loads: sign-off's workload and the
+       stated toggle rates. The section now names the load of each reading.
+     - Sign-off ir of run rel4
+   * - K2
+     - The measured drop is far above the spreading estimate, and the
+       "12.5 mV measured" matched no stated load.
+     - moderate
+     - The section now says that the measured figures, not the estimate, set
+       the pitch, and points to the measured split by superposition.
+     - Channel bridges record; sign-off ir of run rel4
+   * - K3
+     - The spreading estimate used 1.5 ohm/sq where the text gives 1.6, and
+       the west strip's two straps were counted as 14 ohm instead of 7.
+     - minor
+     - Corrected to 3.1 mV and 7 ohm.
+     - none needed
+   * - K4
+     - Passing depends on each pad joining all three straps under it. At the
+       nearest strap alone the clock-tree database read 3.12% and 2.90%.
+     - moderate
+     - Already a requirement on the top in the integration notes (Power). No
+       change.
+     - Trial bumpc (bound)
+   * - K5
+     - The bridges add no north-south conductor, so the channel cells'
+       drop was not shown to fall.
+     - moderate
+     - The trial maps the whole block with the bridges: 9.9 mV (VDD) and
+       8.9 mV (VSS) at worst, channel cells included. The bridges reach the
+       channel straps through the existing vias where each strap overlaps
+       its own macro.
+     - Channel bridges trial; sign-off ir and ir-maps of run rel4
+   * - K6
+     - The 10.2 um gap between kernel-store banks 3 and 4 and the step
+       between line-buffer bank 1 and kernel-store bank 0 get no bridges and
+       no figures.
+     - minor
+     - The section now gives their banks' supply nodes in the trial: at most
+       2.1 mV for kernel-store banks 3 and 4, 5.8 mV for line-buffer bank 1.
+     - Channel bridges trial; sign-off ir of run rel4

@@ -693,7 +693,7 @@ derived below.
      - set by
    * - bump spreading in M9 and M8
      - 12.0
-     - 3.0
+     - 3.1
      - M9 pair width and pitch, an M8 strap in every row, the bump feed
    * - pillars from M2 to M9
      - 2.0
@@ -709,7 +709,7 @@ derived below.
      - uneven load, macro feeds, die edges
    * - total
      - 18.9
-     - 3.9
+     - 4.0
      -
 
 Spreading. Per net, M9 has one 2 um strap every 8 um, which is
@@ -726,7 +726,7 @@ centre, the drop at the rim is
      a = radius over which the bump feeds the grid
 
 A 25 um pad feeds three straps of its net, whose outer centre lines stand
-16 um apart, so a is about 4 um and R = 0.27 x 1.5 = 0.41 ohm, or 3.0 mV at
+16 um apart, so a is about 4 um and R = 0.27 x 1.6 = 0.43 ohm, or 3.1 mV at
 7.2 mA. A bump
 fed at its nearest strap alone has a of about 1 um, the strap width, and
 sees 0.8 ohm, or 5.8 mV. The first grid had one 0.8 um M9 strap of each net
@@ -747,15 +747,17 @@ Rails. Between two pillars a rail is fed from both ends, so the drop midway
 is r x I x L / 8 = 27.9 ohm/um x 13 uA x 8 um / 8 = 0.37 mV, or 0.62 mV on M2
 alone.
 
-The pillars and rails use at most about a quarter of their shares. A 16 um
-pitch would still hold them (about 1.1 and 1.5 mV), but it would double the
-M9 sheet resistance. The 8 um pitch is therefore set by the spreading share and
-by the macro row, which repeats every five pitches, and the M9 straps are
-already at the kit's 2 um maximum width. The estimates sum to 3.9 mV against
-12.5 mV measured in the grid trial below, on an earlier form of the grid. They leave out the macro feeds, the
-die edges, where a bump's area is one-sided, and any crowding of load beyond
-the factor of two, so they show which part sets each size, and the measured
-figures decide.
+The pillars and rails use at most about a quarter of their shares. By this
+estimate a 16 um pitch would hold the spreading share as well (about 2.2
+ohm/sq, or 4 to 8 mV), but the measured drop is several times the estimate.
+Sign-off read 15.3 mV at the workload in run rel3, and the split in the run
+record (runs, Power grid, Channel bridges) puts most of it on the macro row.
+The 8 um pitch is therefore set by the measured figures and by the macro row,
+which repeats every five pitches, and the M9 straps are already at the kit's
+2 um maximum width. The estimates leave out the macro feeds, the die edges,
+where a bump's area is one-sided, and any crowding of load beyond the factor
+of two, so they show which part sets each size, and the measured figures
+decide.
 
 Structure
 ---------
@@ -809,7 +811,8 @@ Each strap reaches only the macro on its own side, pdngen trims each macro
 strap back to the last M9 strap of its net, and the core M8 straps do not
 fit in a 4.40 um channel. So neither net crossed a channel or a back-to-back
 gap in M8, and each column of banks drew one of its nets along the M9
-straps from the logic band. In run rel3, line-buffer bank 1 took its 1.43 mA
+straps from the logic band. In the sign-off ir check of run rel3, at the
+workload, line-buffer bank 1 took its 1.43 mA
 of VDD from 40 um to the north and read 15.0 mV at its supply node, against
 2.0 mV for bank 0, which stands under a VDD pad on the other side of the
 channel. The channel strap itself carried up to 1.1 mA from the bump at
@@ -818,7 +821,7 @@ channel. The channel strap itself carried up to 1.1 mA from the bump at
 The grid script therefore bridges every pin channel and back-to-back gap in
 M8. Facing banks are mirrored alike and have the same height, so their M8
 straps stand at the same heights, and each strap is extended across the gap
-to its partner. A bridge is left out where it would come within 0.04 um of
+to the partner strap with exactly the same y range. A bridge is left out where it would come within 0.04 um of
 an M8 shape of the other net (the channel pillars' pads and the other net's
 straps) or where a pad of its own net would stick out of it. The channel
 pillars leave room for about one strap in five in a pin channel (10 to 13 a
@@ -829,7 +832,16 @@ um long. Twelve bridges of 7.5 um join a line-buffer pair at about 1.3 ohm on
 each net. The bridges lie on M8 only and add no vias, so placement and
 signal routing are unchanged. The gap of 10.2 um between kernel-store banks
 3 and 4, and the step between line-buffer bank 1 and kernel-store bank 0,
-which differ in height, have no bridges.
+which differ in height, have no bridges. Their banks read at most 2.1 mV
+(kernel-store banks 3 and 4) and 5.8 mV (line-buffer bank 1) in the trial
+below.
+
+The trial ran OpenROAD's analyze_power_grid on rel3's routed database with the
+bridges added and with the inputs of rel3's sign-off ir check (runs, Power
+grid, Channel bridges). At the workload the worst drop fell from 15.3 to 9.9
+mV on VDD and from 15.5 to 8.9 mV on VSS, the channel cells included. The
+bridges join the channel straps through the existing M8-to-M9 vias where
+each channel strap overlaps its own macro.
 
 Where a channel strap overlaps a macro edge, pdngen removes the M4 stacks
 under it and warns (PDN-0195). The flow at commit f4f622d printed the 1,000
@@ -860,7 +872,7 @@ um, its pad (12.5 to 37.5 um) covered the VDD straps at x = 19.2, 27.2 and
 35.2 um, all over the macros, and the strip's own VDD straps at 3.2 and
 11.2 um lay under no VDD pad. The core M8 straps end 0.5 um before the
 macro, so the strip drew its VDD along those two straps from the logic band
-70 um to the north: about 0.2 ohm/um of M9, or 14 ohm. Run rel read its worst
+70 um to the north: about 0.2 ohm/um in each strap, or 7 ohm for the two. Run rel read its worst
 VDD drop there. From x = 16.05 um the pad covers 3.55 to 28.55 um, so it
 feeds the strip's strap at 11.2 um as well as the two over the line-buffer
 bank, at y = 18.96 um, 3.6 um above the worst point of run rel. The south

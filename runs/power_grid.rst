@@ -403,3 +403,98 @@ Func, shift and capture now pass 3%, and correlation is the heavier of the
 correlation and shift loads. Bist does not: its collars switch in the same
 channels whose ends hold the macro clock leaf buffers, which is the channel
 problem named above.
+
+Channel bridges
+===============
+
+The sign-off drop of run rel3 was split by superposition. OpenROAD's
+analyze_power_grid was run again on rel3's routed database with the inputs
+that sign-off's ir check wrote into its own folder (instance powers at the
+workload, layer resistances, bump points), once as is and once each with the
+macros or the clock buffers set to zero power. The as-is run gave the same
+15.26 and 15.52 mV.
+
+.. list-table::
+   :header-rows: 1
+
+   * - point (rail)
+     - all loads (mV)
+     - macros only
+     - without macros
+     - without clock buffers
+   * - line-buffer bank 1 clock leaf, (37.8, 2.4) um (VDD)
+     - 15.26
+     - 2.44
+     - 12.81
+     - 9.52
+   * - line-buffer bank 1 supply node (VDD)
+     - 15.03
+     - 11.45
+     - 3.58
+     - 14.79
+   * - line-buffer bank 0 supply node (VDD)
+     - 1.97
+     - 1.50
+     - 0.47
+     - 1.94
+   * - clkbuf_3_0_0_group1_tree, (76.5, 33.5) um (VSS)
+     - 15.52
+     -
+     - 12.87
+     - 6.78
+   * - kernel-store bank 1 supply node (VSS)
+     - 8.51
+     -
+     - 2.82
+     - 8.13
+
+Two banks of one pair read 15.0 and 2.0 mV at the same load, and the
+kernel-store bank east of the channel of banks 0 and 1 reads four times
+the VSS drop of the bank west of it. The branch currents of the VDD
+solution show why: no M8 current crosses the line-buffer channel at all,
+and line-buffer bank 1 takes its 1.49 mA up its stacks and then north along
+its M9 straps to the logic band. The grid listing of the database shows
+the cause. Each strap of a channel pair overlaps only the macro on its own
+side, pdngen trims each macro's M8 straps back to the last M9 strap of
+their net, and no core M8 strap fits in the channel. So each net's M8 stops
+at every pin channel and back-to-back gap, and the channel pair strap that
+does join one side carried up to 1.1 mA from the south-west bump to the
+logic band, which put the channel cells at 11 to 15 mV. The clock buffers
+in the channels sit on that raised floor, which is why they showed as the
+worst points.
+
+The fix joins facing macro straps across each gap in M8 (Power grid,
+Macros, in the plan): 665 bridges of 0.19 um, each kept 0.04 um from the
+other net's M8 shapes. On rel3's routed database, with the flow's bridging
+procedure applied and the same inputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - analyze_power_grid with sign-off's inputs
+     - rel3 as routed
+     - with the bridges
+     - limit
+   * - VDD worst
+     - 15.26 mV (2.42%)
+     - 9.85 mV (1.56%)
+     - 15.1 mV (2.4%)
+   * - VSS worst
+     - 15.52 mV (2.46%)
+     - 8.94 mV (1.42%)
+     - 15.1 mV (2.4%)
+   * - line-buffer bank 1 supply node (VDD)
+     - 15.03 mV
+     - 5.80 mV
+     -
+   * - kernel-store bank 1 supply node (VSS)
+     - 8.51 mV
+     - 3.54 mV
+     -
+
+The worst VDD point is now the logic strip west of the line-buffer banks at
+y = 68 um, and the worst VSS point is still the group 1 tree buffer in the
+channel of kernel-store banks 0 and 1, at 8.9 mV. These figures are a trial
+on a database that the flow did not build. The bridges add no placement or
+routing resource, so the flow should give the same layout, and the full run
+of the commit that adds them decides.
