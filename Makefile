@@ -131,7 +131,7 @@ eco-report: $(RESULTS)/5_4_eco.odb
 	cat $(foreach corner,$(ECO_CORNERS),$(foreach mode,$(MODES),$(ECO_REPORT)/$(corner)_$(mode).tsv)) >> $(ECO_REPORT)/table.tsv
 	cat $(ECO_REPORT)/table.tsv
 	status=0; \
-	grep -h "FLW-099[67]" $(LOGS)/eco_report_*.log && status=1; \
+	grep -h "FLW-099[67]" $(foreach corner,$(ECO_CORNERS),$(foreach mode,$(MODES),$(LOGS)/eco_report_$(mode)_$(corner).log)) && status=1; \
 	test ! -s $(ECO_REPORT)/failed.txt || { sed 's/ECO_SDC=.* ECO_TABLE/ECO_TABLE/' $(ECO_REPORT)/failed.txt; status=1; }; \
 	$(PYTHON) eco/markers.py $(FLOW_WORK)/reports/asap7/uakari_rpn/$(FLOW_VARIANT)/5_route_drc.rpt $(ECO_WORK)/eco_drc.rpt || status=1; \
 	exit $$status
@@ -142,8 +142,8 @@ eco-selftest: $(RESULTS)/5_4_eco.odb
 	test -f $(ECO_REPORT)/eco.spef || { echo "run eco-report first"; exit 1; }
 	! ECO_ODB=$< ECO_SPEF=$(ECO_REPORT)/eco.spef ECO_CORNER=SS ECO_MODE=func ECO_SDC="$(addprefix $(CURDIR)/,$(MODE_SDC_func))" \
 		ECO_TABLE=$(BAD)/eco_table.tsv ECO_SLACK_LIMIT=10000 \
-		$(ORFS) run RUN_SCRIPT=$(CURDIR)/eco/report.tcl RUN_LOG_NAME_STEM=eco_report_tight
-	grep -q "FAIL setup .* hold .*slack limit 10000 ps" $(LOGS)/eco_report_tight.log || { echo "eco report missed the tighter limit"; exit 1; }
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/eco/report.tcl RUN_LOG_NAME_STEM=eco_selftest_tight
+	grep -q "FAIL setup .* hold .*slack limit 10000 ps" $(LOGS)/eco_selftest_tight.log || { echo "eco report missed the tighter limit"; exit 1; }
 	mkdir -p $(BAD) && cp $(ECO_WORK)/eco_drc.rpt $(BAD)/eco_drc.rpt
 	printf 'violation type: Short\n\tsrcs: net_a net_b\n\tbbox = ( 1.0, 1.0 ) - ( 1.1, 1.1 ) on Layer M3\n' >> $(BAD)/eco_drc.rpt
 	! $(PYTHON) eco/markers.py $(FLOW_WORK)/reports/asap7/uakari_rpn/$(FLOW_VARIANT)/5_route_drc.rpt $(BAD)/eco_drc.rpt
