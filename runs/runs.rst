@@ -190,3 +190,13 @@ extracted. The SRAM views are typical only and carry a 10% derate.
      - 0 (router and ECO); M5.W.3 clean (deck, 111 windows)
      - 11,388
      - :doc:`power_grid`
+   * - bridge
+     - 10fbb55 (M8 bridges), routed database of rel3
+     - static drop at the workload with and without the bridges (15.3/15.5 to 9.9/8.9 mV)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`power_grid`
