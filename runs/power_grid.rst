@@ -494,7 +494,39 @@ procedure applied and the same inputs:
 
 The worst VDD point is now the logic strip west of the line-buffer banks at
 y = 68 um, and the worst VSS point is still the group 1 tree buffer in the
-channel of kernel-store banks 0 and 1, at 8.9 mV. These figures are a trial
+channel of kernel-store banks 0 and 1, at 8.9 mV.
+
+flow/ir_maps.tcl then mapped the same bridged database in every mode at 1.25
+times the load, with the activity that rel3's own checks simulated on its
+routed netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - rel3 as routed (VDD/VSS)
+     - with the bridges (VDD/VSS)
+     - worst point with the bridges
+   * - func
+     - 2.87/2.59%
+     - 1.85/1.68%
+     - logic strip west of the line-buffer banks (VDD), template bank 0 clock leaf (VSS)
+   * - shift
+     - 2.29/1.26%
+     - 0.84/0.73%
+     - line-buffer bank 1 and bank 0 supply nodes
+   * - capture
+     - 2.27/1.21%
+     - 0.82/0.72%
+     - line-buffer bank 1 and bank 0 supply nodes
+   * - bist
+     - 4.13/3.83%
+     - 1.46/2.16%
+     - a line-buffer hold buffer in the west strip (VDD), the logic beside template bank 0 (VSS)
+
+Bist, which failed 3% at the kernel-store channels, now has the most margin
+left of the loads that were over, and correlation stays the heavier of the
+correlation and shift loads. These figures are a trial
 on a database that the flow did not build. The bridges add no placement or
 routing resource, so the flow should give the same layout, and the full run
 of the commit that adds them decides.
