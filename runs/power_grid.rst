@@ -524,9 +524,9 @@ routed netlist:
      - 1.46/2.16%
      - a line-buffer hold buffer in the west strip (VDD), the logic beside template bank 0 (VSS)
 
-Bist, which failed 3% at the kernel-store channels, now has the most margin
-left of the loads that were over, and correlation stays the heavier of the
-correlation and shift loads. These figures are a trial
+Bist, which was over 3% at the kernel-store channels, now passes with 0.84
+points to spare, and correlation stays the heavier of the correlation and
+shift loads. These figures are a trial
 on a database that the flow did not build. The bridges add no placement or
 routing resource, so the flow should give the same layout, and the full run
 of the commit that adds them decides.
