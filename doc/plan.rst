@@ -961,6 +961,34 @@ own IR maps judge the drop.
      - 2.69%
      - 3.10%
      - 3%
+   * - rel3 (routed, centred bumps)
+     - this grid without bridges
+     - every strap under the pad
+     - workload (sign-off ir)
+     - 2.42%
+     - 2.46%
+     - 2.4%
+   * - rel3
+     - this grid without bridges
+     - every strap under the pad
+     - func / bist, 1.25 times
+     - 2.87% / 4.13%
+     - 2.59% / 3.83%
+     - 3%
+   * - trial bridge (rel3's routed database)
+     - this grid with bridges
+     - every strap under the pad
+     - workload (sign-off's inputs)
+     - 1.56%
+     - 1.42%
+     - 2.4%
+   * - trial bridge
+     - this grid with bridges
+     - every strap under the pad
+     - func / bist, 1.25 times
+     - 1.85% / 1.46%
+     - 1.68% / 2.16%
+     - 3%
 
 The placed database has no clock tree, so its cells draw 9.4 mW in func
 against 26.4 mW routed, and these maps understate the routed drop. The worst
@@ -968,7 +996,9 @@ points lie in the pin channels of the macro row near the south edge, where a
 channel is 40 um or more from the nearest bump of one net and current reaches
 it across the macros only through their M8 straps. In func the scan shift
 load is lighter (5.2 mW of cells against 9.4 mW on the placed database), so
-correlation is the heavier load. No full run has used this grid yet.
+correlation is the heavier load. Run rel3 routed this grid without the
+bridges, and the trial added them to its routed database, with the sign-off
+check's inputs for the workload and rel3's simulated activity for the maps.
 
 Clock trees
 ===========
