@@ -530,3 +530,26 @@ shift loads. These figures are a trial
 on a database that the flow did not build. The bridges add no placement or
 routing resource, so the flow should give the same layout, and the full run
 of the commit that adds them decides.
+
+Run rel4 (``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of
+commit 10fbb55, the first with the bridges) routed the same layout as rel3:
+placement, clock tree and detailed routing came out alike, since the bridges
+are on M8 only. The flow printed
+``[INFO FLW-0948] 665 M8 bridges across pin channels and back-to-back gaps``,
+and sign-off's ir check at the workload printed::
+
+    FAIL  ir           2 of 4 items passed, 4470 s
+            fail pending/drop/VDD: nothing fails under the pending row uakari_rpn:ir:drop/VDD: remove the row
+            fail pending/drop/VSS: nothing fails under the pending row uakari_rpn:ir:drop/VSS: remove the row
+
+Its own logs give 9.85 mV (1.56%) on VDD at the logic strip west of the
+line-buffer banks, (15.6, 67.8) um, and 8.95 mV (1.42%) on VSS at
+clkbuf_3_0_0_group1_tree, (76.5, 33.5) um, the same as the trial. Both
+pending rows are removed.
+
+``make ir-maps`` inside rel4's own checks, at 1.25 times each mode's load
+simulated on rel4's routed netlist, gave func 1.85/1.68%, shift 0.84/0.73%,
+capture 0.82/0.72% and bist 1.46/2.16% (VDD/VSS), all under 3%, the same as
+the trial. The maps and ir_summary.csv in images/ir_rel4 are written by
+flow/ir_maps.tcl and scripts/ir_report.py. The ir-maps pending row is
+removed.

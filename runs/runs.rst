@@ -200,3 +200,13 @@ extracted. The SRAM views are typical only and carry a 10% derate.
      - 
      - 
      - :doc:`power_grid`
+   * - rel4
+     - 10fbb55
+     - GDS, views, ECO, full sign-off (SIGNOFF FAIL, 26 checks passed; ir failed only on its stale pending rows, rtl open on its tool rows)
+     - +11.4 (sign-off, worst of every mode and corner)
+     - 0
+     - +2.8 (sign-off, worst of every mode and corner)
+     - 0
+     - 0 (router and ECO); drc clean (deck, 111 windows)
+     - 11,388
+     - :doc:`power_grid`

@@ -9,7 +9,7 @@ as 16-bit scores and box offsets on a 64-bit AXI4-Stream. The block is flat,
 in ASAP7 at 1.125 GHz, with 14 SRAM macros, and is tested with four-phase
 staggered scan shift and memory BIST.
 
-![Routed layout of run rel, cell density (make doc-image-routed); run rel3 has the same floorplan](doc/images/routed.png)
+![Routed layout of run rel4, cell density (make doc-image-routed)](doc/images/routed.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the signals between units in
@@ -19,52 +19,47 @@ in [doc/interface.rst](doc/interface.rst), the signals between units in
 
 ## Status
 
-Release 1.0 is commit 97c9b75. The design is **not signed off**.
+Release 1.1 is commit 10fbb55 (run rel4). Release 1.0 was commit 97c9b75
+(run rel3). The design is **not signed off**.
 
-The release run is rel3: `make signoff SIGNOFF_FLAGS=--record` from a clean
-checkout under the project's usual place, where sign-off's `lock` comparison
-ran and passed. Its flow ran at commit 2307354 and its sign-off at commit
-97c9b75, whose flow inputs are the same (the later commits changed the bump
-map of the sign-off configuration, its patience, and documents). It ended in
-SIGNOFF FAIL with 18 checks passed. Six checks (gatesim, equiv, structure,
-crossings, parasitics, electrical) and the drc item M5.W.3 failed only on
-pending rows of run rel under which nothing failed any more, so those rows
-are removed. What stays open:
+The release run is rel4: `make signoff SIGNOFF_FLAGS=--record` from a clean
+checkout of commit 10fbb55 under the project's usual place, where sign-off's
+`lock` comparison ran and passed. That commit adds M8 bridges across the
+pin channels and back-to-back gaps of the macro row (plan, Power grid), the
+only change to the flow since rel3. It ended in SIGNOFF FAIL with 26 checks
+passed. `ir` failed only on its two pending rows, under which nothing failed
+any more (VDD 1.56% and VSS 1.42% against 2.4%), so those rows are removed.
+`rtl` is open on its `tool:` rows. Of the own checks, check-floorplan-final, scan-shift, scan-selftest, reset-check, reset-selftest, report-clock, check-cells, clock-selftest and ir-maps passed in the run; check-views, views-selftest, mode-selftest, eco-report and eco-selftest were still running when these figures were written, and their rows in `signoff/pending` say so.
 
-| row | figure in rel3 | limit |
+What stays open:
+
+| row | figure in rel4 | limit |
 |---|---|---|
-| ir drop VDD | 2.42% at the workload, south end of the line-buffer pin channel | 2.4% |
-| ir drop VSS | 2.46%, channel of kernel-store banks 0 and 1 | 2.4% |
-| rtl registers and macros (`tool:`) | in the full run the check fell back to a second read after 80 minutes and flagged 235 registers and 24 macro inputs behind 49 unpartnered RTL registers; the same command with `--only rtl` on the same database matched every register and macro input twice (263 and 320 s), which stands in | proved |
-| check-cells | failed at the scan-output port buffers; fixed in 5045928 and passing on rel3's database by hand | pass |
-| ir-maps | run again alone on rel3's database: bist 4.13/3.83% at 1.25 times its simulated load, at the kernel-store channels' clock leaf buffers; func, shift and capture pass | 3% |
-| mode-selftest, eco-report | not judged: two copies of the own checks ran at once on one build folder and interfered | pass |
-
-The IR rows carry three recorded attempts (the grid, placement density 0.50
-and the bump grid centred on the die) in the [grid record](runs/power_grid.rst).
+| rtl registers and macros (`tool:`) | in the full run the check gave no result from its first read for 90 minutes (as in rel3), then a second, optimised read flagged 235 registers and 24 macro inputs behind 49 unpartnered RTL registers; the same command with `--only rtl` on rel4's database matched every register and macro input in 205 s while the full run was still going, which stands in | proved |
+| check-views, views-selftest, mode-selftest, eco-report, eco-selftest | still running in rel4 when this status was written; in rel3's build, run once alone, mode-selftest passed and eco-report failed only on a stale log of eco-selftest (fixed in the Makefile since) | pass |
 Every row is in `signoff/pending` with its figure.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| target cycles (one full-size target) | at most 1,562,500 | 1,246,451 | rel3, sign-off `bench` |
-| cells of the synthesized netlist | planned 50,000, ceiling 100,000 | 81,678 | rel3, sign-off `size` and `record` |
-| setup, all modes and corners | met | met, worst +11.4 ps | rel3, sign-off `slack` |
-| hold, all modes and corners | met | met, worst +2.8 ps | rel3, sign-off `slack` |
-| outline | 1.5:1, 54% utilization | die 282.096 x 187.920 um (1.501:1), 54.03% at the floorplan | rel3, `check-floorplan-final` |
-| scan chains | 16, four a phase, within 2% | 16 chains of 705 to 710 flops, 0.71% apart, four a phase; the shift simulation of the routed netlist passed | rel3, `scan-shift`; `check-cells` by hand |
-| SLVT share | at most 28% of cells | 1.06% (861 of 81,555) | rel3, `check-cells` |
-| insertion delay at SS | 350 ps on clk, 420 ps on reg_clk | clk 312.1 ps, reg_clk 292.3 ps (FF: 215.3 and 184.6 ps) | rel3, `report-clock` |
-| skew at SS | 80 ps | clk 64.2 ps, reg_clk 7.0 ps (FF: 52.2 and 6.6 ps); sign-off `clocks` passed | rel3 |
-| static IR drop | 3% at 1.25 times load (2.4% at the workload) | sign-off at the workload: VDD 2.42%, VSS 2.46%; own maps at 1.25 times simulated load (VDD/VSS): func 2.87/2.59%, shift 2.29/1.26%, capture 2.27/1.21%, bist 4.13/3.83%; correlation is the heavier of correlation and shift | rel3, sign-off `ir`, `make ir-maps` alone on its database ([maps](runs/images/ir_rel3)) |
-| slew, capacitance, port buffers | none over | none | rel3, sign-off `electrical` |
-| routing and DRC | clean | no routing marker; drc clean on the 111 windows drawn | rel3, sign-off `routing` and `drc` |
-| cell area | (for the IR figures) | 11,388 um2 | rel3, sign-off `record` |
-| power at the workload | (for the IR figures) | 39.6 mW | rel3, sign-off `power` |
-| RTL against netlist | proved | equiv passed; rtl matched every register when run alone (see above) | rel3 |
-| gate-level bench, BIST | every run passes | all 48 runs of the 12 tests passed on the routed netlist, BIST with its injected faults among them | rel3, sign-off `gatesim` |
+| target cycles (one full-size target) | at most 1,562,500 | 1,246,451 | rel4, sign-off `bench` |
+| cells of the synthesized netlist | planned 50,000, ceiling 100,000 | 81,678 | rel4, sign-off `size` and `record` |
+| setup, all modes and corners | met | met, worst +11.4 ps | rel4, sign-off `slack` |
+| hold, all modes and corners | met | met, worst +2.8 ps | rel4, sign-off `slack` |
+| outline | 1.5:1, 54% utilization | die 282.096 x 187.920 um (1.501:1), 54.03% at the floorplan | rel4, `check-floorplan-final` |
+| scan chains | 16, four a phase, within 2% | 16 chains of 705 to 710 flops, 0.71% apart, four a phase; the shift simulation of the routed netlist passed | rel4, `check-cells`, `scan-shift` |
+| SLVT share | at most 28% of cells | 1.06% (861 of 81,559) | rel4, `check-cells` |
+| insertion delay at SS | 350 ps on clk, 420 ps on reg_clk | clk 312.2 ps, reg_clk 292.3 ps (FF: 215.4 and 184.6 ps) | rel4, `report-clock` |
+| skew at SS | 80 ps | clk 64.3 ps, reg_clk 7.0 ps (FF: 52.3 and 6.6 ps); sign-off `clocks` passed | rel4 |
+| static IR drop | 3% at 1.25 times load (2.4% at the workload) | sign-off at the workload: VDD 1.56%, VSS 1.42%; own maps at 1.25 times the simulated load (VDD/VSS): func 1.85/1.68%, shift 0.84/0.73%, capture 0.82/0.72%, bist 1.46/2.16%, all under 3%; correlation is the heavier of correlation and shift | rel4, sign-off `ir`, `ir-maps` ([maps](runs/images/ir_rel4)) |
+| slew, capacitance, port buffers | none over | none | rel4, sign-off `electrical` |
+| routing and DRC | clean | no global-route overflow, no routing marker; drc clean on the 111 windows drawn | rel4, sign-off `routing` and `drc` |
+| cell area | (for the IR figures) | 11,388 um2 | rel4, sign-off `record` |
+| power at the workload | (for the IR figures) | 39.6 mW | rel4, sign-off `power` |
+| RTL against netlist | proved | equiv passed; rtl matched every register when run alone (see above) | rel4 |
+| gate-level bench, BIST | every run passes | every run of the 12 tests passed on the routed netlist, BIST with its injected faults among them | rel4, sign-off `gatesim` (24 of 24 items) |
 
 `runs/signoff.csv` is written by `make signoff SIGNOFF_FLAGS=--record` and
-holds the figures of run rel3.
+holds the figures of run rel4.
 
 ### RTL freeze
 
@@ -120,14 +115,8 @@ which repeats every bench run (the two BIST runs among them) on that netlist.
 
 These are the next work, in the order we expect to take them.
 
-- A full pass of the current commit with the own checks run once, to judge
-  ir-maps, mode-selftest, eco-report and check-cells.
-- IR drop. The pin channels set both rails now. Each holds clock-tree
-  buffers and is fed only along its M9 pair; the next step is to keep the
-  group trees' buffers out of the channels or put each channel's pair under
-  a pad.
-- The rtl `tool:` row: run the check again in a full pass to see whether its
-  fallback read recurs.
+- The rtl `tool:` row: in both full runs the check fell back to its second
+  read, while the same command alone passes on the same database.
 - Five mutants survive the CI draw, three of the 30 and two of the 20. For
   each, no difference at the ports or registers was found, argued from the
   mutated netlist: the kernel-store collar's BIST write enable stuck at 1
@@ -136,7 +125,7 @@ These are the next work, in the order we expect to take them.
   start clears it), the line buffer's row-end flag with one write condition
   stuck (never held a second cycle), and an inverted March element bit in
   rpn_mbist (it acts only after the last March operation).
-- Sign-off took about 2 hours in rel3 (gatesim and drc are the longest), against 1 for the flow to the GDS.
+- Sign-off took about 2 hours in rel4 (rtl, gatesim and drc are the longest), against 2.5 for the flow to the GDS with the ECO stage.
 - In shift and capture no reg_clk is defined, because the register-clock
   flops run on scan_clk3 there. Sign-off's sdc check passes with the locked
   reg_clk entry binding nothing in those modes.
