@@ -553,3 +553,6 @@ capture 0.82/0.72% and bist 1.46/2.16% (VDD/VSS), all under 3%, the same as
 the trial. The maps and ir_summary.csv in images/ir_rel4 are written by
 flow/ir_maps.tcl and scripts/ir_report.py. The ir-maps pending row is
 removed.
+
+Every own check of rel4 passed, 14 in all, so run rel4 is the first full
+pass in which the only open rows are the rtl ``tool:`` rows.

@@ -29,15 +29,16 @@ pin channels and back-to-back gaps of the macro row (plan, Power grid), the
 only change to the flow since rel3. It ended in SIGNOFF FAIL with 26 checks
 passed. `ir` failed only on its two pending rows, under which nothing failed
 any more (VDD 1.56% and VSS 1.42% against 2.4%), so those rows are removed.
-`rtl` is open on its `tool:` rows. Of the own checks, check-floorplan-final, scan-shift, scan-selftest, reset-check, reset-selftest, report-clock, check-cells, clock-selftest and ir-maps passed in the run; check-views, views-selftest, mode-selftest, eco-report and eco-selftest were still running when these figures were written, and their rows in `signoff/pending` say so.
+`rtl` is open on its `tool:` rows. All 14 own checks passed in the same run (`make signoff` printed 14 passed, 1 failed, the one being the sign-off command), mode-selftest and eco-report among them, which had not been judged in rel3.
 
 What stays open:
 
 | row | figure in rel4 | limit |
 |---|---|---|
 | rtl registers and macros (`tool:`) | in the full run the check gave no result from its first read for 90 minutes (as in rel3), then a second, optimised read flagged 235 registers and 24 macro inputs behind 49 unpartnered RTL registers; the same command with `--only rtl` on rel4's database matched every register and macro input in 205 s while the full run was still going, which stands in | proved |
-| check-views, views-selftest, mode-selftest, eco-report, eco-selftest | still running in rel4 when this status was written; in rel3's build, run once alone, mode-selftest passed and eco-report failed only on a stale log of eco-selftest (fixed in the Makefile since) | pass |
-Every row is in `signoff/pending` with its figure.
+
+With the ir rows gone, the only rows left are these two `tool:` rows, so a
+run of this commit would end in SIGNOFF OPEN. Every row is in `signoff/pending` with its figure.
 
 | target | specification | measured | run |
 |---|---|---|---|
