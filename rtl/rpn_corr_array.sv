@@ -249,10 +249,10 @@ module rpn_corr_array (
   always_ff @(posedge clk) begin
     lb_rd_pixel <= window_row_pixel + {2'd0, window_column};
     lb_rd_group <= group;
-    lb_rd_last <= target_end;
   end
 
   assign lb_rd_en = term_valid[1];
+  assign lb_rd_last = term_target_end[1];
 
   // TERM TAGS
   always_ff @(posedge clk) begin

@@ -31,24 +31,38 @@ module rpn_kg_requant #(
   localparam int LAST_STEP = N + 8;          // the write
 
   // SCALE
-  // M and S are held for the whole list, so the multiples of M are registered once.
+  // M and S are held for the whole list, so the multiples of M are registered once. Bits
+  // that equal a bit of another multiple (the low bits, and 2M and -2M as shifts) are
+  // taken from that register, because synthesis would merge them anyway.
   logic        [15:0] mult_q;
-  logic signed [19:0] plus1_q;               // M
-  logic signed [19:0] plus2_q;               // 2M
-  logic signed [19:0] plus3_q;               // 3M
-  logic signed [19:0] minus1_q;              // -M
-  logic signed [19:0] minus2_q;              // -2M
+  logic        [15:0] plus1_q;               // M
+  logic        [17:1] plus3_q;               // 3M, bit 0 is M[0]
+  logic        [16:2] minus1_q;              // -M, bit 0 is M[0] and bit 1 is 3M[1]
+  logic        [17:0] plus3_sum;
+  logic        [16:0] minus1_sum;
+  logic signed [19:0] plus1;
+  logic signed [19:0] plus2;
+  logic signed [19:0] plus3;
+  logic signed [19:0] minus1;
+  logic signed [19:0] minus2;
   logic        [3:0]  shift_q;
+
+  assign plus3_sum = 18'(mult_q) + {1'b0, mult_q, 1'b0};
+  assign minus1_sum = 17'd0 - 17'(mult_q);
 
   always_ff @(posedge clk) begin
     mult_q <= kg_mult;
-    plus1_q <= 20'(mult_q);
-    plus2_q <= 20'(mult_q) <<< 1;
-    plus3_q <= 20'(mult_q) + (20'(mult_q) <<< 1);
-    minus1_q <= -20'(mult_q);
-    minus2_q <= -(20'(mult_q) <<< 1);
+    plus1_q <= mult_q;
+    plus3_q <= plus3_sum[17:1];
+    minus1_q <= minus1_sum[16:2];
     shift_q <= kg_shift;
   end
+
+  assign plus1 = {4'd0, plus1_q};
+  assign plus2 = {3'd0, plus1_q, 1'b0};
+  assign plus3 = {2'd0, plus3_q, plus1_q[0]};
+  assign minus1 = {{3{minus1_q[16]}}, minus1_q, plus3_q[1], plus1_q[0]};
+  assign minus2 = {minus1[18:0], 1'b0};
 
   // WORD SEQUENCE
   // A read-modify-write reads the old word in step 0, feeds the N lanes through the
@@ -62,18 +76,14 @@ module rpn_kg_requant #(
   logic [3:0]  tap_q;
   logic [10:0] base_q;
   logic [6:0]  part_q;                       // channel group o >> 4 being written
-  logic [6:0]  lower_q;
   logic        second_q;                     // lower part still to do
   logic        rd_en_q;
   logic        wr_en_q;
-  logic [10:0] word_q;
   logic        done_q;
   logic [6:0]  upper_start;
-  logic [6:0]  lower_start;
   logic        last_word;
 
   assign upper_start = 7'((hold_base + 11'(N - 1)) >> 4);
-  assign lower_start = hold_base[10:4];
   assign last_word = (tap_q == 4'd0) & ~second_q;
 
   always_ff @(posedge clk) begin
@@ -82,7 +92,7 @@ module rpn_kg_requant #(
       step_q <= '0;
       lane_q <= '0;
       tap_q <= '0;
-      word_q <= '0;
+      part_q <= '0;
       second_q <= 1'b0;
       rd_en_q <= 1'b0;
       wr_en_q <= 1'b0;
@@ -101,10 +111,8 @@ module rpn_kg_requant #(
         tap_q <= 4'd15;
         base_q <= hold_base;
         part_q <= upper_start;
-        lower_q <= lower_start;
-        second_q <= upper_start != lower_start;
+        second_q <= upper_start != hold_base[10:4];
         rd_en_q <= 1'b1;
-        word_q <= {upper_start[6:2], 4'd15, upper_start[1:0]};
       end else if (busy_q) begin
         step_q <= step_q + 4'd1;
         if (step_q == 4'(MERGE_STEP)) begin
@@ -117,13 +125,11 @@ module rpn_kg_requant #(
           if (tap_q != 4'd0) begin
             tap_q <= tap_q - 4'd1;
             rd_en_q <= 1'b1;
-            word_q <= {part_q[6:2], tap_q - 4'd1, part_q[1:0]};
           end else if (second_q) begin
             tap_q <= 4'd15;
-            part_q <= lower_q;
+            part_q <= base_q[10:4];
             second_q <= 1'b0;
             rd_en_q <= 1'b1;
-            word_q <= {lower_q[6:2], 4'd15, lower_q[1:0]};
           end else begin
             busy_q <= 1'b0;
           end
@@ -136,7 +142,7 @@ module rpn_kg_requant #(
   assign hold_lane = lane_q;
   assign ks_old_rd_en = rd_en_q;
   assign ks_wr_en = wr_en_q;
-  assign ks_wr_word = word_q;
+  assign ks_wr_word = {part_q[6:2], tap_q, part_q[1:0]};
   assign kg_done = done_q;
 
   // MULTIPLY
@@ -154,16 +160,16 @@ module rpn_kg_requant #(
     for (int j = 0; j < 15; j++) begin
       case (value_q[2*j +: 2])
         2'd0: term[j] = '0;
-        2'd1: term[j] = plus1_q;
-        2'd2: term[j] = plus2_q;
-        default: term[j] = plus3_q;
+        2'd1: term[j] = plus1;
+        2'd2: term[j] = plus2;
+        default: term[j] = plus3;
       endcase
     end
     case (value_q[31:30])
       2'd0: term[15] = '0;
-      2'd1: term[15] = plus1_q;
-      2'd2: term[15] = minus2_q;
-      default: term[15] = minus1_q;
+      2'd1: term[15] = plus1;
+      2'd2: term[15] = minus2;
+      default: term[15] = minus1;
     endcase
   end
 

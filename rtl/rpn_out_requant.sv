@@ -34,10 +34,10 @@ module rpn_out_requant (
 
   logic signed [31:0] sum;
   logic [15:0]        low;          // multiplier bits still to use, then product bits 15:0
-  logic signed [32:0] high;         // product bits 48:16 so far
+  logic signed [31:0] high;         // product bits 47:16 so far
   logic signed [32:0] partial;
   logic [3:0]         shift;
-  logic signed [33:0] truncated;    // product >> (15 + shift)
+  logic signed [32:0] truncated;    // product >> (15 + shift)
   logic signed [33:0] incremented;
   logic signed [32:0] rounded;      // (truncated + 1) >> 1
   logic               above;
@@ -77,14 +77,14 @@ module rpn_out_requant (
   end
 
   // SHIFT AND ADD
-  assign partial = low[0] ? high + 33'(sum) : high;
+  assign partial = low[0] ? 33'(high) + 33'(sum) : 33'(high);
 
   always_ff @(posedge clk) begin
     if (corr_valid) begin
       high <= '0;
       low <= corr_cls ? cls_mult : box_mult;
     end else if (busy) begin
-      high <= partial >>> 1;
+      high <= partial[32:1];
       low <= {partial[0], low[15:1]};
     end
   end
@@ -97,7 +97,7 @@ module rpn_out_requant (
   end
 
   // ROUND
-  assign incremented = truncated + 34'sd1;
+  assign incremented = 34'(truncated) + 34'sd1;
 
   always_ff @(posedge clk) begin
     rounded <= 33'(incremented >>> 1);
