@@ -15,8 +15,9 @@ against the requirements alone. G1 to G5 came from a review of the revised
 power-grid section against the requirements alone, and B1 to B11 from a
 review of its revised bump alignment against the requirements alone. K1 to
 K6 came from a review of the section on the M8 bridges across the pin
-channels, against the requirements alone. Rows whose fix is still open say
-so.
+channels, against the requirements alone. S1 came from the sign-off rtl
+report of a release check, not from a review. Rows whose fix is still open
+say so.
 
 .. list-table::
    :header-rows: 1
@@ -484,3 +485,20 @@ so.
      - The section now gives their banks' supply nodes in the trial: at most
        2.1 mV for kernel-store banks 3 and 4, 5.8 mV for line-buffer bank 1.
      - Channel bridges trial; sign-off ir of run rel4
+   * - S1
+     - In the sign-off rtl check of a full run (commit a0a56e4), 49 RTL
+       registers had no partner in the netlist, because synthesis had merged
+       copies, shifted copies and duplicated sign bits (the multiples of M in
+       the kernel requantizer, lower_q, the tap bits of the word address,
+       lb_rd_last, and the top bits of high and truncated in the output
+       requantizer). The check's second read then flagged 235 registers and
+       24 kernel-store address inputs behind them. Its read_verilog read also
+       stopped at -20'(mult_q), which Yosys parses as a cast to width -20.
+     - serious
+     - Each such register is now a wire from the register that stays, a
+       shift of it or a constant, and the negation is written as a
+       subtraction. Synthesis went from 81,678 to 81,649 cells and from
+       11,331 to 11,322 flops.
+     - Sign-off rtl alone on the synthesized database (11,332 of 11,332
+       registers proved, both readers read the RTL), bench, coverage and
+       mutants; full sign-off of run rel5 (RTL register merges record)
