@@ -1737,19 +1737,9 @@ module uakari_rpn_tb;
     $display("list of %0d targets: %0d cycles from START, irq %0d to %0d cycles after each last result beat",
              MAX_TARGETS, last_result_cycle - list_start_cycle, irq_delay_min, irq_delay_max);
 
-    // Second list, with the count, slots and scales written while the first ran
+    // Start right after the list, with the settings written while it ran
     load_list(1, 1, 32'h0000_0093, 32'h0000_1234, 32'h0004_04B0, 32'h0001_7530, 32'h0000_1F40, 1'b0);
     write_reg(ADDR_ANCHORS, 32'h1);
-    start_list();
-    wait_target(0, 320000, done);
-    if (done)
-      serve_target(0, 1'b1);
-    wait_for_list(1000, "second list");
-    expect_count("first result beats checked", first_beats_checked, 5);
-    check_register(ADDR_STATUS);
-
-    // Start right after the list
-    reload_list();
     start_list();
     while (template_count[0] == 0)
       @(tick);
@@ -2453,21 +2443,33 @@ module uakari_rpn_tb;
   // TEST: COMMITTED CASES
   logic [31:0] case_words [16384];
 
-  task automatic run_case(string path, bit last);
+  task automatic read_case(string path, output int targets);
     int header;
-    int targets;
-    int beats;
-    int mismatches = 0;
     for (int i = 0; i < 16384; i++)
       case_words[i] = 32'h0;
     $readmemh(path, case_words);
     header = int'(case_words[0]);
     targets = int'(case_words[1]);
-    beats = int'(case_words[header - 1]);
     if (header != 10 + 3 * targets || targets < 1 || targets > MAX_TARGETS) begin
       fail($sformatf("%s: header of %0d words for %0d targets", path, header, targets));
-      return;
+      targets = 0;
     end
+  endtask
+
+  task automatic write_case_registers();
+    write_reg(ADDR_ANCHORS, case_words[2]);
+    write_reg(ADDR_LIST_COUNT, case_words[3]);
+    write_reg(ADDR_LIST_SLOT0, case_words[4]);
+    write_reg(ADDR_LIST_SLOT1, case_words[5]);
+    write_reg(ADDR_KG_SCALE, case_words[6]);
+    write_reg(ADDR_CLS_SCALE, case_words[7]);
+    write_reg(ADDR_BOX_SCALE, case_words[8]);
+  endtask
+
+  task automatic load_case(string path, int targets);
+    int header = 10 + 3 * targets;
+    int beats = int'(case_words[header - 1]);
+    int mismatches = 0;
     hold_sources();
     list_begin(targets, case_words[2], case_words[3], case_words[4], case_words[5], case_words[6],
                case_words[7], case_words[8]);
@@ -2486,27 +2488,17 @@ module uakari_rpn_tb;
       end
       result_beats[b] = expected;
     end
-    write_reg(ADDR_ANCHORS, case_words[2]);
-    write_reg(ADDR_LIST_COUNT, case_words[3]);
-    write_reg(ADDR_LIST_SLOT0, case_words[4]);
-    write_reg(ADDR_LIST_SLOT1, case_words[5]);
-    write_reg(ADDR_KG_SCALE, case_words[6]);
-    write_reg(ADDR_CLS_SCALE, case_words[7]);
-    write_reg(ADDR_BOX_SCALE, case_words[8]);
     release_sources();
-    start_list();
-    if (last)
-      end_list(targets * list_kernels * 50000 + 100000, path);
-    else
-      wait_for_list(targets * list_kernels * 50000 + 100000, path);
-    wait_cycles(EVENT_LATENCY + IRQ_LAG + 40);
-    $display("case %s: %0d targets, %0d result beats compared", path, targets, result_position);
   endtask
 
+  // Each case after the first has its registers written while the case before
+  // it runs, so its results also show that such writes take effect at the next
+  // start.
   task automatic test_cases();
     string paths = "";
     string path = "";
     string list [$];
+    int targets = 0;
     power_up(10);
     write_reg(ADDR_IRQ_ENABLE, 32'h1F);
     isr_enable = 1'b1;
@@ -2521,8 +2513,38 @@ module uakari_rpn_tb;
         path = {path, paths.substr(i, i)};
       end
     end
-    foreach (list[i])
-      run_case(list[i], i == list.size() - 1);
+    if (list.size() > 0)
+      read_case(list[0], targets);
+    if (targets > 0)
+      write_case_registers();
+
+    foreach (list[i]) begin
+      int limit;
+      if (targets == 0)
+        break;
+      load_case(list[i], targets);
+      start_list();
+      limit = targets * list_kernels * 50000 + 100000;
+
+      // Next case's registers while this one runs
+      if (i + 1 < list.size()) begin
+        while (template_count[0] < TEMPLATE_BEATS)
+          @(tick);
+        read_case(list[i + 1], targets);
+        if (targets > 0) begin
+          write_case_registers();
+          for (int a = 6; a <= 12; a++)
+            check_register(12'(4 * a));
+        end
+      end
+
+      if (i == list.size() - 1)
+        end_list(limit, list[i]);
+      else
+        wait_for_list(limit, list[i]);
+      wait_cycles(EVENT_LATENCY + IRQ_LAG + 40);
+      $display("case %s: %0d targets, %0d result beats compared", list[i], list_count, result_position);
+    end
     expect_count("lists done seen by the interrupt handler", isr_list_done, list.size() - list_cut);
   endtask
 
