@@ -1247,6 +1247,16 @@ module uakari_rpn_tb;
     end
   endtask
 
+  // A stream takes at most one beat a cycle, so while more than three beats
+  // are missing the wait can skip cycles without passing the one in which the
+  // last beat arrives. Closer than that it returns after every cycle's checks.
+  task automatic wait_beats(int missing);
+    if (missing > 3)
+      wait_cycles((missing > 256) ? 256 : missing - 1);
+    else
+      @(tick);
+  endtask
+
   // Waits until the list has ended and every result beat has arrived.
   task automatic wait_for_list(int limit, string what);
     longint deadline = cycle + limit;
@@ -2005,7 +2015,7 @@ module uakari_rpn_tb;
     begin
       int threshold = random_range(20, 300);
       while (result_count[0] < threshold)
-        @(tick);
+        wait_beats(threshold - result_count[0]);
     end
 
     // Reset in mid-traffic
@@ -2069,7 +2079,7 @@ module uakari_rpn_tb;
     load_list(1, 1, 32'h0000_000B, 32'h0000_0000, 32'h0005_0258, 32'h0000_2EE0, 32'h0001_5DC0);
     start_list();
     while (weight_count[0] <= 2000)
-      @(tick);
+      wait_beats(2001 - weight_count[0]);
 
     // Reset with accesses open
     isr_enable = 1'b0;
@@ -2104,7 +2114,7 @@ module uakari_rpn_tb;
 
     // Reset while results move
     while (result_count[0] < 100)
-      @(tick);
+      wait_beats(100 - result_count[0]);
     reg_reset(random_range(8, 16), 0);
     write_reg(ADDR_IRQ_ENABLE, 32'h1F);
     check_all_registers();
@@ -2277,7 +2287,7 @@ module uakari_rpn_tb;
       int d = (i == 2 && done_reset >= -1) ? done_reset : random_range(-1, 6);
       result_stop_at = result_target_beats * (i + 1) - 1;
       while (!(result_position == result_stop_at && result_waiting))
-        @(tick);
+        wait_beats(result_stop_at - result_position);
       if (i < 2) begin
         reg_reset_length = 8;
         reg_reset_request = d + 1;
@@ -2362,8 +2372,11 @@ module uakari_rpn_tb;
     // Missing TLAST at the packet ends
     dma_stop_at = NO_STOP;
     search_stop_at = NO_STOP;
-    while (dma_position <= weight_end || search_position < SEARCH_BEATS)
-      @(tick);
+    while (dma_position <= weight_end || search_position < SEARCH_BEATS) begin
+      int dma_missing = weight_end + 1 - dma_position;
+      int search_missing = SEARCH_BEATS - search_position;
+      wait_beats((dma_missing > search_missing) ? dma_missing : search_missing);
+    end
     wait_cycles(EVENT_LATENCY + 8);
     check_register(ADDR_IRQ_STATUS);
     write_reg(ADDR_IRQ_STATUS, 32'h0C);
