@@ -95,3 +95,73 @@ u_search_in.ready) were proved here. They are a multiplier's middle bits and
 a ready flop whose next state compares two 11-bit counts, which are
 plain hard cases for the SAT solver at ``-C 100``, and no change was made
 for them.
+
+Attempts on the rebuilt database
+================================
+
+Run rel5 rebuilt the block from commit 712070b (``make views`` in a clean
+checkout under the project's usual place; the bench and sign-off settings of
+commit 5ee5fe0 were pulled in before sign-off, and neither is read by the
+flow).
+
+Attempt 1, ``rtl`` alone (``signoff run signoff/uakari_rpn.toml --only rtl
+-j 4``) on rel5's final database, passed in 94 s with points.txt empty::
+
+    PASS  rtl          6 of 6 items passed, 94 s
+    registers : 11332 of 11332 registers' next states proved equal to the RTL
+    macros : 1942 of 1942 macro inputs proved equal to the RTL
+    note: nothing fails under the pending row uakari_rpn:rtl:registers in signoff 1.6d: remove the row if its fault is mended
+    ======== ABC command line "&r abc.aig; &st; &fraig -x -C 3000; &sat -a -z -C 3000; ..."
+
+abc.aig was 26,361 bytes. Unlike the runs of rel3 and rel4 alone, no point
+rested on random simulation.
+
+Attempt 2, the full sign-off (``make signoff-run``, ``-j 4``, patience 4) on
+the same database, passed ``rtl`` in 780 s with the same AIG and effort,
+while gatesim, drc and the other checks ran beside it::
+
+    PASS  equiv        6 of 6 items passed, 288 s
+    PASS  rtl          6 of 6 items passed, 780 s
+            note: nothing fails under the pending row uakari_rpn:rtl:registers in signoff 1.6d: remove the row if its fault is mended
+            note: nothing fails under the pending row uakari_rpn:rtl:macros in signoff 1.6d: remove the row if its fault is mended
+
+abc.aig was 26,361 bytes again, ABC ran at ``-C 3000``, and points.txt was
+empty. In rel3, rel4 and the release check of a0a56e4 the full run's first
+read had written AIGs of 610 bytes to 5.4 KB, at ``-C 100``, and found no
+result. With every register kept under its own name, the check no longer
+falls back to its second read. Both ``tool:`` rows were removed from
+signoff/pending, so no third attempt (a lower ``-j``) was made.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - rtl
+     - abc.aig
+     - effort
+     - undecided points
+   * - rel4, full
+     - 10fbb55
+     - fallback to the second read; 235 registers, 24 macro inputs flagged
+     - 610 bytes
+     - ``-C 100``
+     - behind 49 unpartnered registers
+   * - release check, full
+     - a0a56e4
+     - fallback; same flags
+     - 5.4 KB, then 199 KB
+     - ``-C 100``
+     - 4, behind 49 unpartnered registers
+   * - rel5, rtl alone
+     - 712070b
+     - pass, 94 s
+     - 26,361 bytes
+     - ``-C 3000``
+     - none
+   * - rel5, full
+     - 712070b (settings of 5ee5fe0)
+     - pass, 780 s
+     - 26,361 bytes
+     - ``-C 3000``
+     - none
