@@ -112,8 +112,13 @@ $(RESULTS)/5_4_eco.odb: $(STAMPS)/5_4_eco
 	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/eco/repair.tcl RUN_LOG_NAME_STEM=eco_repair_$${step}_$${mode}_$$corner || exit 1; \
 	  database=$(ECO_WORK)/repair/$$step.odb; \
 	done; \
-	ECO_ODB=$$database ECO_ODB_OUT=$(ECO_WORK)/repair/routed.odb ECO_DRC_REPORT=$(ECO_WORK)/eco_drc.rpt \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/eco/route.tcl RUN_LOG_NAME_STEM=eco_route
+	pins=$(ECO_WORK)/access_pins.txt; rm -f $$pins; \
+	for attempt in 1 2 3; do \
+	  ECO_ODB=$$database ECO_ODB_OUT=$(ECO_WORK)/repair/routed.odb \
+	    ECO_DRC_REPORT=$(ECO_WORK)/eco_drc.rpt ECO_ACCESS_PINS=$$pins \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/eco/route.tcl RUN_LOG_NAME_STEM=eco_route_$$attempt && break; \
+	  test $$attempt -lt 3 && test -s $$pins || exit 1; \
+	done
 	mv $(ECO_WORK)/repair/routed.odb $@
 
 # Setup, hold, slew and capacitance of the ECO's result in every mode at every corner, from

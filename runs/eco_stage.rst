@@ -128,3 +128,41 @@ Every session at SS now repairs slew and capacitance (commit b189d20), so the
 last one follows every hold repair. That has not been run yet.
 ``make eco-selftest`` failed the report on a 10,000 ps slack limit and the
 marker count on a report with one added short, as intended.
+
+Run rel5: a pin without access point
+====================================
+
+In run rel5 (commit 712070b) the ECO route stopped six minutes into its
+first pass::
+
+    Completing 30% with 136 violations.
+    [ERROR DRT-1231] Pin u_template_store/pf_q\[82\]$_DFFE_PP_/SE does not have access point
+    Error: route.tcl, 8 DRT-1231
+
+The pin is the scan enable of a template-store flop on net7296, a net that
+no repair session changed. The twelve sessions had added or changed 133
+cells (88 in func at FF, 29 of them delay cells at macro inputs).
+
+A first retry inside the same session destroyed net7296's wires and ran the
+router again. It no longer stopped, but it ended with the same 136 markers
+(100 shorts), and its later passes took no time over them. The aborted pass
+had left its partial wires in the database, and the router treated those
+wires as already routed.
+
+The route now runs in a fresh session each time (``eco/route.tcl``, three
+attempts at most from the Makefile). On DRT-1231 it writes the pins to a file
+and stops. The next attempt reads the last repair session's database again,
+destroys the wires of those pins' nets, and routes. Run by hand on rel5's
+repaired database with the one pin listed, the second attempt routed clean
+in 24 minutes::
+
+    [INFO FLW-0961] Pin u_template_store/pf_q\[82\]$_DFFE_PP_/SE had no access point: wires of net7296 destroyed
+    [INFO DRT-0199]   Number of violations = 508.
+    [INFO DRT-0199]   Number of violations = 55.
+    [INFO DRT-0199]   Number of violations = 57.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO ANT-0002] Found 0 net violations.
+
+rel5's sign-off ran on the database of the in-session retry, with its 136
+markers, so its ``routing`` and ``drc`` results do not stand for the fixed
+stage. A full run of the current commit has not been made.
