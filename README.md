@@ -19,26 +19,29 @@ in [doc/interface.rst](doc/interface.rst), the signals between units in
 
 ## Status
 
-Release 1.1 is commit 10fbb55 (run rel4). Release 1.0 was commit 97c9b75
-(run rel3). The design is **not signed off**.
+The design is **not signed off**. Release 1.1 is commit 10fbb55 (run rel4),
+and release 1.0 was commit 97c9b75 (run rel3).
 
-The release run is rel4: `make signoff SIGNOFF_FLAGS=--record` from a clean
-checkout of commit 10fbb55 under the project's usual place, where sign-off's
-`lock` comparison ran and passed. That commit adds M8 bridges across the
-pin channels and back-to-back gaps of the macro row (plan, Power grid), the
-only change to the flow since rel3. It ended in SIGNOFF FAIL with 26 checks
-passed. `ir` failed only on its two pending rows, under which nothing failed
-any more (VDD 1.56% and VSS 1.42% against 2.4%), so those rows are removed.
-`rtl` is open on its `tool:` rows. All 14 own checks passed in the same run (`make signoff` printed 14 passed, 1 failed, the one being the sign-off command), mode-selftest and eco-report among them, which had not been judged in rel3.
+A release check of commit a0a56e4 (`make signoff` from a clean checkout)
+rebuilt rel4's database and ended in SIGNOFF FAIL, with 27 checks passed,
+`gatesim` failed and `rtl` open. `gatesim` ran out of time on the final
+netlist's list run, and `rtl` fell back to its second read behind 49 RTL
+registers that synthesis had merged. Since then:
 
-What stays open:
+- Every RTL register is one that synthesis keeps under its own name (commit
+  712070b, record RTL register merges, review row S1).
+- The bench runs take 49.9 s on the RTL against 52.5 s, and sign-off's
+  patience is 6, derived from the final netlist's run times (record
+  Gate-level run time).
+- The ECO route runs again in a fresh session when a pin has no access
+  point (record ECO stage, Run rel5).
 
-| row | figure in rel4 | limit |
-|---|---|---|
-| rtl registers and macros (`tool:`) | in the full run the check gave no result from its first read for 90 minutes (as in rel3), then a second, optimised read flagged 235 registers and 24 macro inputs behind 49 unpartnered RTL registers; the same command with `--only rtl` on rel4's database matched every register and macro input in 205 s while the full run was still going, which stands in | proved |
-
-With the ir rows gone, the only rows left are these two `tool:` rows, so a
-run of this commit would end in SIGNOFF OPEN. Every row is in `signoff/pending` with its figure.
+Run rel5 rebuilt the block from commit 712070b. `rtl` passed alone (94 s) and
+in the full sign-off (780 s), so the two `tool:` rows were removed and
+`signoff/pending` is empty. rel5's ECO route had ended with 136 markers
+before the fix above, so its sign-off does not stand for the current
+commit, and no full run of the current commit has been made. The figures
+below are from rel4 unless a row says otherwise.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -56,7 +59,7 @@ run of this commit would end in SIGNOFF OPEN. Every row is in `signoff/pending` 
 | routing and DRC | clean | no global-route overflow, no routing marker; drc clean on the 111 windows drawn | rel4, sign-off `routing` and `drc` |
 | cell area | (for the IR figures) | 11,388 um2 | rel4, sign-off `record` |
 | power at the workload | (for the IR figures) | 39.6 mW | rel4, sign-off `power` |
-| RTL against netlist | proved | equiv passed; rtl matched every register when run alone (see above) | rel4 |
+| RTL against netlist | proved | equiv passed; rtl proved 11,332 of 11,332 registers and 1,942 of 1,942 macro inputs in the full run | rel5, sign-off `equiv` and `rtl` |
 | gate-level bench, BIST | every run passes | every run of the 12 tests passed on the routed netlist, BIST with its injected faults among them | rel4, sign-off `gatesim` (24 of 24 items) |
 
 `runs/signoff.csv` is written by `make signoff SIGNOFF_FLAGS=--record` and
@@ -64,10 +67,13 @@ holds the figures of run rel4.
 
 ### RTL freeze
 
-The RTL is frozen at commit 7de7845. It has not changed since commit 1cf4d2d,
-because the first full pass called for no RTL change: its misses are in the
-clock tree, the power grid and the floorplan. Later RTL changes need a reason
-from a report, a review or a failing test. The outline that the 54%
+The RTL was frozen at commit 7de7845. The first full pass called for no RTL
+change, because its misses were in the clock tree, the power grid and the
+floorplan. It has changed once since, at commit 712070b, for sign-off's
+`rtl` report: 49 registers that synthesis merged with copies of other
+registers became wires from those registers (81,678 to 81,649 cells, 11,331
+to 11,322 flops at synthesis). Later RTL changes need a reason from a
+report, a review or a failing test. The outline that the 54%
 utilization gave is the die of 282.096 x 187.920 um (53,012 um2) with the
 core 2.16 um inside it, 277.776 x 183.600 um (51,000 um2).
 
@@ -116,8 +122,7 @@ which repeats every bench run (the two BIST runs among them) on that netlist.
 
 These are the next work, in the order we expect to take them.
 
-- The rtl `tool:` row: in both full runs the check fell back to its second
-  read, while the same command alone passes on the same database.
+- A full `make signoff` of the current commit, which is the release run.
 - Five mutants survive the CI draw, three of the 30 and two of the 20. For
   each, no difference at the ports or registers was found, argued from the
   mutated netlist: the kernel-store collar's BIST write enable stuck at 1
@@ -126,7 +131,7 @@ These are the next work, in the order we expect to take them.
   start clears it), the line buffer's row-end flag with one write condition
   stuck (never held a second cycle), and an inverted March element bit in
   rpn_mbist (it acts only after the last March operation).
-- Sign-off took about 2 hours in rel4 (rtl, gatesim and drc are the longest), against 2.5 for the flow to the GDS with the ECO stage.
+- Sign-off took about 2 hours in rel4 (rtl, gatesim and drc are the longest), against 2.5 for the flow to the GDS with the ECO stage. In rel5 the flow took 1.5 hours to the routed ECO input and `gatesim` spent about 25 minutes on each start of the list run.
 - In shift and capture no reg_clk is defined, because the register-clock
   flops run on scan_clk3 there. Sign-off's sdc check passes with the locked
   reg_clk entry binding nothing in those modes.
