@@ -210,3 +210,13 @@ extracted. The SRAM views are typical only and carry a 10% derate.
      - 0 (router and ECO); drc clean (deck, 111 windows)
      - 11,388
      - :doc:`power_grid`
+   * - rel5
+     - flow 712070b, sign-off settings 5ee5fe0 (same flow inputs)
+     - GDS and views; rtl alone and full sign-off on an ECO route that ended with 136 markers after an in-session retry of DRT-1231 (rtl passed in both); the fresh-session retry of the ECO route, by hand, routed clean
+     - sign-off slack passed (72 of 72 items)
+     - 
+     - sign-off slack passed
+     - 0
+     - 136 (ECO route, in-session retry); 0 (fresh-session retry)
+     - 
+     - :doc:`rtl_registers`, :doc:`eco_stage`, :doc:`gate_level_time`
