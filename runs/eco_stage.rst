@@ -163,6 +163,10 @@ in 24 minutes::
     [INFO DRT-0199]   Number of violations = 0.
     [INFO ANT-0002] Found 0 net violations.
 
-rel5's sign-off ran on the database of the in-session retry, with its 136
-markers, so its ``routing`` and ``drc`` results do not stand for the fixed
-stage. A full run of the current commit has not been made.
+rel5's sign-off ran on the database of the in-session retry. Its
+``routing`` check passed there (6 of 6 items, no short in its own tile
+checks and an empty violations list), although the router's report of that
+retry listed 100 shorts, so the two do not agree on that database. We have
+not traced which is right. The fixed stage has no marker in the router's
+report, so a full run of the current commit, which has not been made yet,
+will judge the stage without that question.
