@@ -98,6 +98,44 @@ synthesized netlist in the same run (20.6 us/s for the workload run)::
     walltime 1386.792 speed 1.919 us/s run.test=list,seed=2.seed3.log
     walltime  626.806 speed 1.844 us/s run.test=workload,seed=1.seed1.log
 
+The longest start of each run on the final netlist, by 22:36 of the run
+(Verilator wall time in the logs of gatesim/final; the cases run and ten
+of the twelve BIST starts had not finished by then):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - starts finished
+     - longest start (s)
+   * - list
+     - 4
+     - 1,417
+   * - workload
+     - 4
+     - 627
+   * - reset_min
+     - 4
+     - 511
+   * - backpressure
+     - 4
+     - 287
+   * - reset_core
+     - 4
+     - 202
+   * - tlast
+     - 4
+     - 134
+   * - reset_reg
+     - 4
+     - 126
+   * - bist
+     - 2 of 12
+     - 13
+   * - registers
+     - 4
+     - 2
+
 Budget
 ======
 
