@@ -283,7 +283,7 @@ and is answered with ``SLVERR``. Every other access is answered with
      - IRQ_STATUS
      - W1C
      - 0
-     - [0] LIST_DONE, [1] TARGET_DONE, [2] DMA_LAST_ERR, [3] SRCH_LAST_ERR, [4] START_ERR
+     - [0] LIST_DONE, [1] TARGET_DONE, [2] DMA_LAST_ERR, [3] SRCH_LAST_ERR, [4] START_ERR, [5] KERNEL_CLIP, [6] RESULT_CLIP (bits 5 and 6 from the clip-status ECO release on)
    * - 0x014
      - IRQ_ENABLE
      - RW
@@ -339,6 +339,42 @@ that beat or after a core reset. TARGETS_DONE reads 0 after a core reset.
 Writes to read-only registers are answered with OKAY and have no effect. The last
 target of a list sets TARGET_DONE and LIST_DONE together. The stream sources
 drive TLAST high on the last beat of every packet.
+
+Clip status
+-----------
+
+The clip-status ECO release adds two event bits. Releases before it read 0 in
+IRQ_STATUS[6:5] and IRQ_ENABLE[6:5], and writes to them have no effect.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - name
+     - set when
+   * - 5
+     - KERNEL_CLIP
+     - the kernel requantizer clamps a kernel byte to -128 or 127 because
+       the rounded value lies outside [-128, 127]
+   * - 6
+     - RESULT_CLIP
+     - the output requantizer clamps a score or box offset to -32768 or
+       32767 because the rounded value lies outside [-32768, 32767]
+
+The rounded value is ``(v * M + 2^(15+S)) >> (16+S)`` of the requantizer
+definition in the plan, before the clamp, so a rounded value that equals a
+limit is not a clip. Every byte of every kernel that the target generates
+counts, and every score and box offset.
+
+Each bit is set within 32 clk cycles of the clipped value leaving its
+requantizer, which for a kernel byte is its write to the kernel store and for
+a result its hand-over to the result packer. Several clips in a row set the
+bit once. The bits are cleared by a 1 written to them and by the register
+reset. As for bits 0 to 4, a core reset leaves IRQ_STATUS as it is and drops
+a clip that has not yet reached it. A core reset in the middle of a clipping
+target therefore leaves each bit as it was or set, and the first clip after
+the reset ends sets it again. ``irq`` follows bits 5 and 6 through
+IRQ_ENABLE[6:5] as it follows bits 0 to 4.
 
 Requests that meet
 ==================
