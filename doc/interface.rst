@@ -366,15 +366,24 @@ definition in the plan, before the clamp, so a rounded value that equals a
 limit is not a clip. Every byte of every kernel that the target generates
 counts, and every score and box offset.
 
-Each bit is set within 32 clk cycles of the clipped value leaving its
-requantizer, which for a kernel byte is its write to the kernel store and for
-a result its hand-over to the result packer. Several clips in a row set the
-bit once. The bits are cleared by a 1 written to them and by the register
-reset. As for bits 0 to 4, a core reset leaves IRQ_STATUS as it is and drops
-a clip that has not yet reached it. A core reset in the middle of a clipping
-target therefore leaves each bit as it was or set, and the first clip after
-the reset ends sets it again. ``irq`` follows bits 5 and 6 through
-IRQ_ENABLE[6:5] as it follows bits 0 to 4.
+Each bit is set no later than 32 clk cycles after the clipped value leaves
+its requantizer, which for a kernel byte is its write to the kernel store and
+for a result its hand-over to the result packer. At the ports this means that
+KERNEL_CLIP is set before the first result beat of the target is offered, and
+RESULT_CLIP no later than 32 clk cycles after the beat that carries the
+clipped result is accepted. Every clip sets its bit. Clips before a clear
+leave the bit set once, and a clip after the clear sets it again.
+
+The bits are cleared by a 1 written to them and by the register reset. The
+event bits 0 to 4 keep their value through a core reset, and so do bits 5 and
+6: a core reset leaves IRQ_STATUS and ``irq`` as they are. It drops a clip
+that has not yet reached IRQ_STATUS, so after a core reset in the middle of a
+clipping target each bit reads as before the reset or set. After a register
+reset the bits read 0 until a clip that leaves its requantizer from the
+second clk edge after the first edge that samples ``reg_rst_n`` high sets
+them. Clips before that first edge are dropped, and between the two the
+outcome is free. ``irq`` follows bits 5 and 6 through IRQ_ENABLE[6:5] as it
+follows bits 0 to 4.
 
 Requests that meet
 ==================

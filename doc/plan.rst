@@ -488,17 +488,21 @@ the routed database of the release before it, so it keeps to a few flops
 beside logic that already has the data:
 
 - rpn_kg_requant sets ``kernel_clip`` (a clk flop) for one cycle when a lane
-  register takes a byte that the clamp register saturated.
-- rpn_out_requant sets ``result_clip`` for one cycle when ``rq_value`` is
-  loaded from a saturation branch with ``rq_valid`` rising.
+  register takes a byte whose rounded value was above 127 or below -128.
+- rpn_out_requant sets ``result_clip`` for one cycle when ``rq_valid`` is
+  set with a value whose rounded value was above 32767 or below -32768.
+  ``rq_valid`` is a one-cycle pulse for each result, 64 cycles apart at
+  least, because the requantizer takes no back-pressure.
 - rpn_sequencer gathers the two pulses in ``pend_clip[1:0]`` and hands them
   to rpn_csr on a channel of its own, ``clip_req[1:0]`` and ``clip_ack``,
-  with the four-phase hand-over of the error events. ``pend_clip`` is copied
-  into ``clip_req`` and cleared when neither ``clip_req`` nor ``clip_ack`` is
-  high. rpn_csr takes a request when ``clip_ack`` is low and it does not see
-  the core reset, sets IRQ_STATUS[6:5] from it and raises ``clip_ack`` in the
-  same cycle. The sequencer drops ``clip_req`` when it sees the ack, and
-  rpn_csr drops the ack when the request has fallen.
+  with the four-phase hand-over of the error events. The channel is idle
+  when neither ``clip_req`` nor ``clip_ack`` is high. Then ``pend_clip`` is
+  copied into ``clip_req``, and ``pend_clip`` takes only the pulses of that
+  cycle, so that no clip is lost at the copy. rpn_csr takes a request when
+  ``clip_ack`` is low and it does not see the core reset, ORs it into
+  IRQ_STATUS[6:5] and raises ``clip_ack`` in the same cycle. The sequencer
+  drops ``clip_req`` when it sees the ack, and rpn_csr drops the ack when the
+  request has fallen.
 - rpn_csr widens IRQ_STATUS and IRQ_ENABLE to seven bits. ``irq`` and the
   read data take the new bits.
 
@@ -506,8 +510,8 @@ The error-event channel is left as it is, so that the ECO changes the input
 logic of only ``irq`` and the two read-data bits among the existing flops. A
 clip crosses in at most 5 clk cycles when the channel is idle (flag, pend,
 request, and up to two cycles to the next reg_clk edge) and waits for at most
-one open hand-over of about 6 cycles, which is well inside the 32 cycles of the
-interface. Resets act as on the error events: the core reset and the register
+one open hand-over, 8 cycles in all from the clipped value to IRQ_STATUS and
+2 more to ``irq``, which is well inside the 32 cycles of the interface. Resets act as on the error events: the core reset and the register
 reset clear ``pend_clip`` and ``clip_req``, and rpn_csr takes no clip while it
 sees the core reset. The clip flags are cleared by the core reset. The flops
 sit on the ungated group clock of their unit, so no flag can be held by a
