@@ -487,8 +487,13 @@ The clip-status ECO release adds KERNEL_CLIP and RESULT_CLIP to IRQ_STATUS
 the routed database of the release before it, so it keeps to a few flops
 beside logic that already has the data:
 
-- rpn_kg_requant sets ``kernel_clip`` (a clk flop) for one cycle when a lane
-  register takes a byte whose rounded value was above 127 or below -128.
+- rpn_kg_requant sets ``kernel_clip`` (a clk flop) for one cycle, the cycle
+  in which ``ks_wr_en`` writes a word that holds a byte whose rounded value
+  was above 127 or below -128. ``word_clip_q`` gathers the lanes of the word
+  as they pass the clamp, and in a group that straddles two words only the
+  lanes that the pass writes. A flag at the lane registers would come up to
+  N + 1 cycles before the write, so a register reset released in between
+  would drop a clip that the interface counts.
 - rpn_out_requant sets ``result_clip`` for one cycle when ``rq_valid`` is
   set with a value whose rounded value was above 32767 or below -32768.
   ``rq_valid`` is a one-cycle pulse for each result, 64 cycles apart at

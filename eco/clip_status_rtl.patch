@@ -84,7 +84,7 @@ index d345117..1bc605a 100644
        WordListCount:   read_value = {28'd0, list_count};
        WordListSlot0:   read_value = list_slot0;
 diff --git a/rtl/rpn_kg_requant.sv b/rtl/rpn_kg_requant.sv
-index a7b4a79..9e0f531 100644
+index a7b4a79..333ac68 100644
 --- a/rtl/rpn_kg_requant.sv
 +++ b/rtl/rpn_kg_requant.sv
 @@ -10,6 +10,7 @@ module rpn_kg_requant #(
@@ -95,16 +95,18 @@ index a7b4a79..9e0f531 100644
  
    // HOLDING REGISTERS
    input  logic          hold_valid,
-@@ -253,6 +254,29 @@ module rpn_kg_requant #(
+@@ -253,6 +254,35 @@ module rpn_kg_requant #(
  
    assign ks_wr_data = wr_data_q;
  
 +  // CLIP FLAG
-+  // The flag is taken from the clamp's own input one step ahead, so it is high in the
-+  // cycle in which the lane register takes the saturated byte. A lane of a straddling
-+  // group counts only in the pass that writes it.
++  // A clip is flagged in the cycle in which its word is written, like a result at its
++  // hand-over, so that a register reset ending just before the write cannot drop it.
++  // word_clip_q gathers the lanes from the clamp's own input, and in a straddling group
++  // only the lanes that the pass writes.
 +  logic         clamped;
 +  logic [N-1:0] lane_clip;
++  logic         word_clip_q;
 +
 +  assign clamped = (shifted_q > 33'sd254) | (shifted_q < -33'sd257);
 +
@@ -115,10 +117,14 @@ index a7b4a79..9e0f531 100644
 +  end
 +
 +  always_ff @(posedge clk) begin
++    word_clip_q <= (|lane_clip) | (word_clip_q & (step_q != 4'd6));
++  end
++
++  always_ff @(posedge clk) begin
 +    if (rst) begin
 +      kernel_clip <= 1'b0;
 +    end else begin
-+      kernel_clip <= |lane_clip;
++      kernel_clip <= word_clip_q & (step_q == 4'(MERGE_STEP));
 +    end
 +  end
 +
