@@ -513,14 +513,17 @@ beside logic that already has the data:
 
 The error-event channel is left as it is, so that the ECO changes the input
 logic of only ``irq`` and the two read-data bits among the existing flops. A
-clip crosses in at most 5 clk cycles when the channel is idle (flag, pend,
-request, and up to two cycles to the next reg_clk edge) and waits for at most
-one open hand-over, 8 cycles in all from the clipped value to IRQ_STATUS and
-2 more to ``irq``, which is well inside the 32 cycles of the interface. Resets act as on the error events: the core reset and the register
-reset clear ``pend_clip`` and ``clip_req``, and rpn_csr takes no clip while it
-sees the core reset. The clip flags are cleared by the core reset. The flops
-sit on the ungated group clock of their unit, so no flag can be held by a
-closed unit gate.
+clip reaches IRQ_STATUS 2 or 3 clk cycles after it leaves its requantizer
+when the channel is idle (pend, request, and the next reg_clk edge), and 6
+cycles when it just misses an open hand-over. ``irq`` is computed from the
+next state of IRQ_STATUS and IRQ_ENABLE, so it rises at the same reg_clk edge.
+This is well inside the 32 cycles of the interface.
+
+Resets act as on the error events. The core reset and the register reset
+clear ``pend_clip`` and ``clip_req``, and rpn_csr takes no clip while it sees
+the core reset. The clip flags are cleared by the core reset. The flops sit
+on the ungated group clock of their unit, so no flag can be held by a closed
+unit gate.
 
 Modes
 =====
