@@ -6,8 +6,47 @@ CLIP_DESIGN  = $(CLIP_DIR)/design
 CLIP_PATCHES = eco/clip_status_rtl.patch eco/clip_status_bench.patch
 CLIP_CONFIG  = signoff/uakari_rpn_clip.toml
 
-.PHONY: clip-design
+.PHONY: clip-design clip-synth clip-cone
 clip-design:
 	rm -rf $(CLIP_DESIGN) && mkdir -p $(CLIP_DESIGN)
 	cp -r rtl tb model tests $(CLIP_DESIGN)/
 	for patch in $(CLIP_PATCHES); do patch -p1 -s -d $(CLIP_DESIGN) < $$patch || exit 1; done
+
+# SYNTHESIS OF THE PATCHED RTL
+# The same configuration and hooks as the base flow, with only the sources taken from the copy.
+CLIP_SYNTH_WORK = $(CURDIR)/$(CLIP_DIR)/flow
+CLIP_SYNTH      = $(CLIP_DIR)/synth/1_2_yosys.v
+CLIP_RTL_FILES  = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("eco/clip_status.json"))["files"]))')
+CLIP_STAMPS     = $(FLOW_WORK)/stamps/kg$(KG_CHANNELS)_clip
+
+$(CLIP_STAMPS)/synth: FORCE
+	$(STAMP) --sections 'SOURCES MACROS CORNERS SYNTHESIS' $@ $(CLIP_RTL_FILES) $(SDC_FILE) flow/synth_registers.tcl
+
+$(CLIP_SYNTH): $(CLIP_STAMPS)/synth
+	$(ORFS_SYNTH) WORK_HOME=$(CLIP_SYNTH_WORK) VERILOG_FILES="$(addprefix $(CURDIR)/,$(CLIP_RTL_FILES))" \
+		do-yosys-canonicalize do-yosys
+	mkdir -p $(dir $@)
+	cp $(CLIP_SYNTH_WORK)/results/asap7/uakari_rpn/$(FLOW_VARIANT)/1_2_yosys.v $@
+
+clip-synth: $(CLIP_SYNTH)
+
+# FAN-IN CONES
+# Registers whose D cone differs in structure from the released netlist's, and the new ones,
+# with their cones down to register outputs and ports.
+CLIP_VARIANT = $(FLOW_VARIANT)_clip
+CLIP_RESULTS = $(FLOW_WORK)/results/asap7/uakari_rpn/$(CLIP_VARIANT)
+CLIP_WORK    = $(FLOW_WORK)/eco/$(CLIP_VARIANT)
+CLIP_ORFS    = $(ORFS) FLOW_VARIANT=$(CLIP_VARIANT)
+
+$(CLIP_WORK)/base_signatures.txt: $(RESULTS)/1_2_yosys.v eco/clip_cone.tcl
+	mkdir -p $(CLIP_WORK)
+	CLIP_NETLIST=$< CLIP_SIGNATURES=$@.tmp \
+		$(CLIP_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/clip_cone.tcl RUN_LOG_NAME_STEM=clip_base_signatures
+	mv $@.tmp $@
+
+$(CLIP_WORK)/cone.txt: $(CLIP_SYNTH) $(CLIP_WORK)/base_signatures.txt eco/clip_cone.tcl
+	CLIP_NETLIST=$(CURDIR)/$< CLIP_SIGNATURES=$(CLIP_WORK)/signatures.txt CLIP_BASE_SIGNATURES=$(CLIP_WORK)/base_signatures.txt \
+		CLIP_CONE=$@.tmp $(CLIP_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/clip_cone.tcl RUN_LOG_NAME_STEM=clip_cone
+	mv $@.tmp $@
+
+clip-cone: $(CLIP_WORK)/cone.txt
