@@ -6,7 +6,7 @@ CLIP_DESIGN  = $(CLIP_DIR)/design
 CLIP_PATCHES = eco/clip_status_rtl.patch eco/clip_status_bench.patch
 CLIP_CONFIG  = signoff/uakari_rpn_clip.toml
 
-.PHONY: clip-design clip-synth clip-cone
+.PHONY: clip-design clip-synth clip-cone clip-copy clip-place clip-scan
 clip-design:
 	rm -rf $(CLIP_DESIGN) && mkdir -p $(CLIP_DESIGN)
 	cp -r rtl tb model tests $(CLIP_DESIGN)/
@@ -50,3 +50,31 @@ $(CLIP_WORK)/cone.txt: $(CLIP_SYNTH) $(CLIP_WORK)/base_signatures.txt eco/clip_c
 	mv $@.tmp $@
 
 clip-cone: $(CLIP_WORK)/cone.txt
+
+# CONE COPY
+# The cones are copied into the routed database of the release, and the old D logic of the
+# changed registers is swept.
+CLIP_START = $(RESULTS)/6_final.odb
+
+$(CLIP_RESULTS)/clip_1_copy.odb: $(CLIP_START) $(CLIP_WORK)/cone.txt eco/clip_copy.tcl
+	mkdir -p $(CLIP_RESULTS)
+	CLIP_ODB=$(CLIP_START) CLIP_CONE=$(CLIP_WORK)/cone.txt CLIP_ODB_OUT=$@ \
+		$(CLIP_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/clip_copy.tcl RUN_LOG_NAME_STEM=clip_1_copy
+
+clip-copy: $(CLIP_RESULTS)/clip_1_copy.odb
+
+# PLACEMENT OF THE NEW CELLS
+$(CLIP_RESULTS)/clip_2_place.odb: $(CLIP_RESULTS)/clip_1_copy.odb eco/clip_place.tcl
+	CLIP_ODB=$< CLIP_CONE=$(CLIP_WORK)/cone.txt CLIP_ODB_OUT=$@ \
+		$(CLIP_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/clip_place.tcl RUN_LOG_NAME_STEM=clip_2_place
+
+clip-place: $(CLIP_RESULTS)/clip_2_place.odb
+
+# SCAN
+# The new flops join the chains of their clock groups, and the chain map follows.
+$(CLIP_RESULTS)/clip_3_scan.odb: $(CLIP_RESULTS)/clip_2_place.odb $(RESULTS)/scan_chains.csv eco/clip_scan.tcl
+	CLIP_ODB=$< CLIP_CONE=$(CLIP_WORK)/cone.txt CLIP_CHAINS=$(RESULTS)/scan_chains.csv \
+		CLIP_CHAINS_OUT=$(CLIP_RESULTS)/scan_chains.csv CLIP_ODB_OUT=$@ \
+		$(CLIP_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/clip_scan.tcl RUN_LOG_NAME_STEM=clip_3_scan
+
+clip-scan: $(CLIP_RESULTS)/clip_3_scan.odb
