@@ -6,7 +6,7 @@ CLIP_DESIGN  = $(CLIP_DIR)/design
 CLIP_PATCHES = eco/clip_status_rtl.patch eco/clip_status_bench.patch
 CLIP_CONFIG  = signoff/uakari_rpn_clip.toml
 
-.PHONY: clip-design clip-synth clip-cone clip-copy clip-place clip-scan
+.PHONY: clip-design clip-synth clip-cone clip-copy clip-place clip-scan clip-eco clip-check
 clip-design:
 	rm -rf $(CLIP_DESIGN) && mkdir -p $(CLIP_DESIGN)
 	cp -r rtl tb model tests $(CLIP_DESIGN)/
@@ -78,3 +78,34 @@ $(CLIP_RESULTS)/clip_3_scan.odb: $(CLIP_RESULTS)/clip_2_place.odb $(RESULTS)/sca
 		$(CLIP_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/clip_scan.tcl RUN_LOG_NAME_STEM=clip_3_scan
 
 clip-scan: $(CLIP_RESULTS)/clip_3_scan.odb
+
+# REPAIR, ROUTE AND FINISH
+# The scan step's database becomes the ECO variant's 5_3_fillcell.odb, and the base flow's own
+# stages from the ECO repair to the GDS run on it. make -o keeps the sub-make from rebuilding
+# that database through the base flow's stage chain. The detailed route's report of the
+# release is the reference for the markers that the ECO adds.
+CLIP_REPORTS = $(FLOW_WORK)/reports/asap7/uakari_rpn/$(CLIP_VARIANT)
+CLIP_MAKE    = $(MAKE) --no-print-directory FLOW_VARIANT=$(CLIP_VARIANT) -o $(CLIP_RESULTS)/5_3_fillcell.odb
+
+$(CLIP_RESULTS)/5_3_fillcell.odb: $(CLIP_RESULTS)/clip_3_scan.odb
+	cp $< $@
+	cp $(RESULTS)/6_final.sdc $(CLIP_RESULTS)/5_1_grt.sdc
+	mkdir -p $(CLIP_REPORTS)
+	cp $(FLOW_WORK)/reports/asap7/uakari_rpn/$(FLOW_VARIANT)/5_route_drc.rpt $(CLIP_REPORTS)/
+
+clip-eco: $(CLIP_RESULTS)/5_3_fillcell.odb
+	$(CLIP_MAKE) $(CLIP_RESULTS)/6_final.gds
+
+# OWN CHECKS OF THE ECO
+# The checks of the Makefile that judge a routed database, run on the ECO's. Every step runs,
+# and the last line counts them.
+CLIP_CHECKS = check-floorplan-final check-cells report-clock eco-report scan-shift reset-check
+clip-check:
+	@passed=0; failed=0; \
+	for step in $(CLIP_CHECKS); do \
+	  echo "== $$step"; \
+	  if $(CLIP_MAKE) -o $(CLIP_RESULTS)/6_final.odb -o $(CLIP_RESULTS)/5_4_eco.odb $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "step failed: $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
