@@ -188,10 +188,50 @@ if {[llength $removed]} {
   utl::error FLW 971 "Registers of the released netlist that the patched one lacks: $removed"
 }
 
+# UNCHANGED MODULES
+# A module whose synthesized text is the same in both netlists keeps its cells and their names
+# in the database. A cone ends at such a cell, whose output net there is read instead of a
+# copy, so that the copy adds no load to the logic behind it. The reset synchronizers' bypass
+# gates are the case in point: a copy of them would load the synchronizer flop with a wire
+# to the new cells, on the path from the synchronized reset to the unit clock gates.
+proc module_texts {path} {
+  set texts [dict create]
+  set stream [open $path]
+  set name ""
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^module (\S+)} $line -> module]} {
+      set name $module
+      set text ""
+    }
+    if {$name eq "" || [regexp {^\s*\(\* src = } $line]} continue
+    append text $line \n
+    if {$line eq "endmodule"} {
+      dict set texts $name $text
+      set name ""
+    }
+  }
+  close $stream
+  return $texts
+}
+set base_texts [module_texts $::env(CLIP_BASE_NETLIST)]
+set unchanged [dict create]
+dict for {module text} [module_texts $::env(CLIP_NETLIST)] {
+  if {[regexp {\$[^.]+\.(.+)$} $module -> path] && [dict exists $base_texts $module] && [dict get $base_texts $module] eq $text} {
+    dict set unchanged $path 1
+  }
+}
+utl::info FLW 978 "[dict size $unchanged] module instances unchanged"
+
+proc in_unchanged_module {inst} {
+  global unchanged
+  set path [string map {/ . \\ ""} [file dirname [$inst getName]]]
+  return [dict exists $unchanged $path]
+}
+
 # FAN-IN CONES
 # Each cone is walked from its register's D pin back to register outputs, ports and cells
-# without inputs. The cone file lists the registers, the cells with their connections, and
-# how each boundary net is found in the database.
+# without inputs, or to a cell of an unchanged module. The cone file lists the registers, the
+# cells with their connections, and how each boundary net is found in the database.
 set cells [dict create]
 set boundary [dict create]
 proc walk {net} {
@@ -206,7 +246,7 @@ proc walk {net} {
     return
   }
   set inst [$driver getInst]
-  if {[is_register $inst]} {
+  if {[is_register $inst] || [in_unchanged_module $inst]} {
     dict set boundary [$net getName] [list pin [$inst getName] [[$driver getMTerm] getName]]
     return
   }

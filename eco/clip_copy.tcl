@@ -65,14 +65,17 @@ proc net_for {name} {
     if {[lindex $source 0] eq "port"} {
       set net [behind_port $block [lindex $source 1]]
     } else {
-      set term [[$block findInst [lindex $source 1]] findITerm [lindex $source 2]]
+      set inst [$block findInst [lindex $source 1]]
+      if {$inst eq "NULL"} {
+        utl::error FLW 968 "No cell [lindex $source 1] in the database for the cone boundary $name"
+      }
+      set term [$inst findITerm [lindex $source 2]]
       set net [$term getNet]
       if {$net eq "NULL"} {
         set net [odb::dbNet_create $block [copy_name $name]]
         $term connect $net
       }
     }
-    dict set touched [$net getName] 1
   } else {
     set net [odb::dbNet_create $block [copy_name $name]]
   }
@@ -102,6 +105,7 @@ foreach register $registers {
   set term [$inst findITerm D]
   if {$kind eq "changed"} {
     lappend old_nets [$term getNet]
+    dict set touched [[$term getNet] getName] 1
     $term disconnect
   } elseif {$output ne ""} {
     [$inst findITerm QN] connect [net_for $output]
@@ -240,7 +244,83 @@ foreach inst [concat $new_registers $cone_insts] {
   $inst setPlacementStatus PLACED
 }
 
+# LOADS ON BUFFERED NETS
+# A new load on a net that the flow buffered into a tree joins the net of the tree whose
+# driver is nearest to it, so that the trunk of a reset or another wide net keeps its load.
+# Only the existing buffers are followed, so that no copied buffer comes to drive its own
+# input. Delay cells are not followed, because they belong to hold repair on a single path.
+set new_names [dict create]
+foreach inst [concat $new_registers $cone_insts] {
+  dict set new_names [$inst getName] 1
+}
+proc tree_nets {net} {
+  global new_names
+  set nets [list $net]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach term [[lindex $nets $index] getITerms] {
+      set inst [$term getInst]
+      if {[$term isInputSignal] && [regexp {^BUFx} [[$inst getMaster] getName]] && ![dict exists $new_names [$inst getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL" && $output ni $nets} {
+          lappend nets $output
+        }
+      }
+    }
+  }
+  return $nets
+}
+proc driver_place {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      return [[$term getInst] getLocation]
+    }
+  }
+  return ""
+}
+set nets_by_name [dict create]
+dict for {name net} $nets {
+  if {![dict exists $boundary $name]} {
+    dict set nets_by_name [$net getName] 1
+  }
+}
+set moved_loads 0
+foreach inst [concat $new_registers $cone_insts] {
+  lassign [$inst getLocation] x y
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {![$term isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {[[$term getMTerm] getName] eq "CLK" || [dict exists $nets_by_name [$net getName]]} continue
+    set tree [tree_nets $net]
+    if {[llength $tree] < 2} continue
+    set best $net
+    set best_distance ""
+    foreach candidate $tree {
+      set place [driver_place $candidate]
+      if {$place eq ""} continue
+      set distance [expr {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)}]
+      if {$best_distance eq "" || $distance < $best_distance} {
+        set best $candidate
+        set best_distance $distance
+      }
+    }
+    if {$best ne $net} {
+      $term disconnect
+      $term connect $best
+      incr moved_loads
+    }
+  }
+}
+utl::info FLW 969 "$moved_loads new loads moved to the nearest net of their buffer tree"
+
 # SUPPLIES AND WIRES
+# Every existing net that a new cell joined, or that lost a load to the sweep, is routed again.
+foreach inst [concat $new_registers $cone_insts] {
+  foreach term [$inst getITerms] {
+    if {[$term getNet] ne "NULL" && [[$term getNet] getSigType] eq "SIGNAL"} {
+      dict set touched [[$term getNet] getName] 1
+    }
+  }
+}
 global_connect
 set rerouted 0
 foreach name [dict keys $touched] {

@@ -44,9 +44,9 @@ $(CLIP_WORK)/base_signatures.txt: $(RESULTS)/1_2_yosys.v eco/clip_cone.tcl
 		$(CLIP_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/clip_cone.tcl RUN_LOG_NAME_STEM=clip_base_signatures
 	mv $@.tmp $@
 
-$(CLIP_WORK)/cone.txt: $(CLIP_SYNTH) $(CLIP_WORK)/base_signatures.txt eco/clip_cone.tcl
+$(CLIP_WORK)/cone.txt: $(CLIP_SYNTH) $(RESULTS)/1_2_yosys.v $(CLIP_WORK)/base_signatures.txt eco/clip_cone.tcl
 	CLIP_NETLIST=$(CURDIR)/$< CLIP_SIGNATURES=$(CLIP_WORK)/signatures.txt CLIP_BASE_SIGNATURES=$(CLIP_WORK)/base_signatures.txt \
-		CLIP_CONE=$@.tmp $(CLIP_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/clip_cone.tcl RUN_LOG_NAME_STEM=clip_cone
+		CLIP_BASE_NETLIST=$(RESULTS)/1_2_yosys.v CLIP_CONE=$@.tmp $(CLIP_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/clip_cone.tcl RUN_LOG_NAME_STEM=clip_cone
 	mv $@.tmp $@
 
 clip-cone: $(CLIP_WORK)/cone.txt

@@ -44,15 +44,24 @@ whose cone reads a new register counts as changed too, because a read-data
 bit selects the new bits for one address only and random patterns seldom
 reach it.
 
+A cone ends at register outputs, ports, and cells of modules whose
+synthesized text is the same in both netlists, which keep their names in the
+database. The first cones went on through the reset synchronizers' bypass
+gates, and the copies of those gates loaded the synchronizer flop: setup in
+func mode at SS fell to -78.6 ps (estimated) on the path from the
+synchronized core reset to the unit clock gates. New loads on a net that the
+flow buffered into a tree also join the tree's net nearest to them, which took
+that path back to the release's figure.
+
 Targets
 =======
 
-The synthesized cones of the patch hold 340 cells: 12 new flops and 328
+The synthesized cones of the patch hold 334 cells: 12 new flops and 322
 gates and buffers, for three changed registers (``irq`` and the read-data
 flops ``csr_rdata[5]`` and ``csr_rdata[6]``) and the 12 new ones. We set
 these targets for the ECO before its first full run:
 
-- At most 680 cells added, twice the cones, repair cells included.
+- At most 668 cells added, twice the cones, repair cells included.
 - No start cell moved. Removed cells are only those of the swept D logic.
 - No port, pin shape or pin order changed, and the outline kept.
 - Every chain within 2% of the others, each new flop on a chain of its own

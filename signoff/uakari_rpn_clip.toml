@@ -20,10 +20,37 @@ odb = "build/flow/results/asap7/uakari_rpn/$eco_variant/6_final.odb"
 gds = "build/flow/results/asap7/uakari_rpn/$eco_variant/6_final.gds"
 
 # The routed database of the release keeps its pins, outline, placement and clock tree. The
-# ECO adds cells only, in free sites, and its new flops join the trees of their groups.
+# ECO adds cells in free sites, and its new flops join the trees of their groups.
 [frozen]
 start = "build/flow/results/asap7/uakari_rpn/$variant/6_final.odb"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "the ECO removes the old D logic of irq, csr_rdata[5] and csr_rdata[6], which its cone copy replaces, and its 12 new flops are added sinks of the existing leaf nets"
+except = [
+  # Removed: the gates and hold buffers that fed only the old D inputs of the three changed
+  # registers, as the cone copy's sweep lists them (build/flow/eco/kg2_clip/swept.txt).
+  "hold7416", "hold7426", "hold7601",
+  "u_csr._2170_", "u_csr._2171_", "u_csr._2172_",
+  "u_csr._2173_", "u_csr._2174_", "u_csr._2175_",
+  "u_csr._2176_", "u_csr._2177_", "u_csr._2178_",
+  "u_csr._2179_", "u_csr._2180_", "u_csr._2181_",
+  "u_csr._2182_", "u_csr._2183_", "u_csr._2184_",
+  "u_csr._2185_", "u_csr._2186_", "u_csr._2282_",
+  "u_csr._2283_", "u_csr._2284_", "u_csr._2285_",
+  "u_csr._2286_", "u_csr.hold7413", "u_csr.hold7414",
+  "u_csr.hold7415", "u_csr.hold7423", "u_csr.hold7424",
+  "u_csr.hold7425", "u_csr.hold9581", "u_csr.hold9584",
+  "u_csr.hold9585", "u_mbist._274_", "u_mbist._275_",
+  "u_sequencer._0706_", "u_sequencer._0707_", "u_sequencer.hold7412",
+  "u_sequencer.hold7422", "u_sequencer.hold9579", "u_sequencer.hold9580",
+  "u_sequencer.hold9582", "u_sequencer.hold9583",
+  # Added clock sinks: the new flops of the patch, on the leaf nets of their units.
+  "u_csr.clip_ack$_SDFF_PP0_", "u_csr.irq_enable[5]$_DFF_P_",
+  "u_csr.irq_enable[6]$_DFF_P_", "u_csr.irq_status[5]$_DFF_P_",
+  "u_csr.irq_status[6]$_DFF_P_", "u_kg_requant.kernel_clip$_SDFF_PP0_",
+  "u_kg_requant.word_clip_q$_DFF_P_", "u_out_requant.result_clip$_SDFF_PP0_",
+  "u_sequencer.clip_req[0]$_SDFFE_PP0P_", "u_sequencer.clip_req[1]$_SDFFE_PP0P_",
+  "u_sequencer.pend_clip[0]$_SDFF_PP0_", "u_sequencer.pend_clip[1]$_SDFF_PP0_",
+]
 
 # MODES
 
