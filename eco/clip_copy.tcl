@@ -131,6 +131,7 @@ proc has_loads {net} {
   return 0
 }
 set removed [dict create]
+set swept_names {}
 set work $old_nets
 while {[llength $work]} {
   set net [lindex $work 0]
@@ -151,6 +152,7 @@ while {[llength $work]} {
     }
   }
   dict incr removed [[$inst getMaster] getName]
+  lappend swept_names [$inst getName]
   dict unset touched [$net getName]
   odb::dbInst_destroy $inst
   odb::dbNet_destroy $net
@@ -345,4 +347,11 @@ utl::info FLW 954 "[llength $new_registers] flops and [llength $cells] cone cell
 foreach master [lsort [dict keys $removed]] {
   utl::info FLW 955 [format "  swept %-28s %4d" $master [dict get $removed $master]]
 }
+
+# The swept cells, named as the frozen check of sign-off prints them.
+set stream [open $::env(CLIP_SWEPT) w]
+foreach name [lsort $swept_names] {
+  puts $stream [string map {/ . \\ ""} $name]
+}
+close $stream
 write_db $::env(CLIP_ODB_OUT)

@@ -58,7 +58,7 @@ CLIP_START = $(RESULTS)/6_final.odb
 
 $(CLIP_RESULTS)/clip_1_copy.odb: $(CLIP_START) $(CLIP_WORK)/cone.txt eco/clip_copy.tcl
 	mkdir -p $(CLIP_RESULTS)
-	CLIP_ODB=$(CLIP_START) CLIP_CONE=$(CLIP_WORK)/cone.txt CLIP_ODB_OUT=$@ \
+	CLIP_ODB=$(CLIP_START) CLIP_CONE=$(CLIP_WORK)/cone.txt CLIP_SWEPT=$(CLIP_WORK)/swept.txt CLIP_ODB_OUT=$@ \
 		$(CLIP_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/clip_copy.tcl RUN_LOG_NAME_STEM=clip_1_copy
 
 clip-copy: $(CLIP_RESULTS)/clip_1_copy.odb
