@@ -83,13 +83,15 @@ clip-scan: $(CLIP_RESULTS)/clip_3_scan.odb
 # The scan step's database becomes the ECO variant's 5_3_fillcell.odb, and the base flow's own
 # stages from the ECO repair to the GDS run on it. make -o keeps the sub-make from rebuilding
 # that database through the base flow's stage chain. The detailed route's report of the
-# release is the reference for the markers that the ECO adds.
+# release is the reference for the markers that the ECO adds, and the floorplan check reads
+# the release's synthesized area.
 CLIP_REPORTS = $(FLOW_WORK)/reports/asap7/uakari_rpn/$(CLIP_VARIANT)
 CLIP_MAKE    = $(MAKE) --no-print-directory FLOW_VARIANT=$(CLIP_VARIANT) -o $(CLIP_RESULTS)/5_3_fillcell.odb
 
 $(CLIP_RESULTS)/5_3_fillcell.odb: $(CLIP_RESULTS)/clip_3_scan.odb
 	cp $< $@
 	cp $(RESULTS)/6_final.sdc $(CLIP_RESULTS)/5_1_grt.sdc
+	cp $(RESULTS)/1_synth.odb $(CLIP_RESULTS)/
 	mkdir -p $(CLIP_REPORTS)
 	cp $(FLOW_WORK)/reports/asap7/uakari_rpn/$(FLOW_VARIANT)/5_route_drc.rpt $(CLIP_REPORTS)/
 
