@@ -66,3 +66,196 @@ these targets for the ECO before its first full run:
 - No port, pin shape or pin order changed, and the outline kept.
 - Every chain within 2% of the others, each new flop on a chain of its own
   clock group.
+
+Run on rel5's database
+======================
+
+The release database was still being rebuilt, so the stage ran on a copy of
+run rel5's routed database (commit 712070b, the same RTL and flow inputs),
+with ``eco/clip_status_rtl.patch`` as landed. Each step was run by its make
+target with ``NUM_CORES=4`` and ``make -o`` on the copied
+``kg2/6_final.odb`` and ``kg2/1_2_yosys.v``, so that make did not rebuild
+the release.
+
+The cone step found 12 new registers and three changed ones::
+
+    [INFO FLW-0978] 83 module instances unchanged
+    [INFO FLW-0973] changed register u_csr/csr_rdata\[5\]$_SDFFCE_PN0P_
+    [INFO FLW-0973] changed register u_csr/csr_rdata\[6\]$_SDFFCE_PN0P_
+    [INFO FLW-0973] changed register u_csr/irq$_DFF_P_
+    [INFO FLW-0974] Cone of 322 cells and 156 boundary nets
+
+The new registers are ``clip_ack``, ``irq_status[6:5]`` and
+``irq_enable[6:5]`` in u_csr, ``kernel_clip`` and ``word_clip_q`` in
+u_kg_requant, ``result_clip`` in u_out_requant, and ``pend_clip[1:0]`` and
+``clip_req[1:0]`` in u_sequencer. The cone cells by function (183 in u_csr,
+95 in u_kg_requant, 24 in u_sequencer, 20 in u_out_requant):
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - count
+   * - INV, BUF
+     - 68, 66
+   * - AND2 to AND5
+     - 11, 23, 12, 5
+   * - OR2 to OR5, NOR2, NOR3
+     - 3, 15, 13, 7, 16, 1
+   * - NAND2, XNOR2
+     - 13, 9
+   * - AO21, AO22, AO32, AO211, AO221, AO222
+     - 13, 2, 10, 2, 1, 1
+   * - OA21, OA211, OAI21, OAI22, AOI21, AOI211
+     - 15, 7, 3, 2, 1, 3
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - run time
+     - result
+   * - synthesis
+     - 3 min 14 s
+     - 11,334 flops (11,322 released)
+   * - cones (both netlists)
+     - 27 s and 35 s
+     - 12 new and 3 changed registers, 322 cone cells
+   * - copy, placement, scan
+     - 54 s together
+     - 334 cells added, 42 swept, largest legalization move 13.6 um
+   * - extraction and 12 repair sessions
+     - 23 min
+     - 16 cells added (11 slew buffers, 4 delay cells at macro inputs, 1
+       hold buffer), 2 resized
+   * - detailed route
+     - stopped after 10 min
+     - see below
+
+The 42 swept cells are 16 gates of u_csr, 2 of u_sequencer and 24 hold
+buffers that fed only the old D inputs. 39 new loads moved from the driver
+net of a buffered tree to the tree's nearest net. Rerunning the three
+database steps gave a ``clip_3_scan.odb`` of the same checksum.
+
+Chains before and after (flops):
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - chains
+     - release
+     - ECO
+   * - scan_clk0
+     - 0 to 3
+     - 707, 707, 707, 707
+     - 707, 713, 707, 707
+   * - scan_clk1
+     - 4 to 7
+     - 706, 707, 706, 707
+     - 706, 707, 706, 707
+   * - scan_clk2
+     - 8 to 11
+     - 709, 710, 709, 710
+     - 709, 711, 709, 710
+   * - scan_clk3
+     - 12 to 15
+     - 705, 706, 705, 706
+     - 710, 706, 705, 706
+   * - spread
+     -
+     - 0.70%
+     - 1.12%
+
+Worst slack in ps. The release figures are sign-off ``slack`` on rel5's
+database. The ECO figures are the repair sessions' own, after each session,
+with the changed nets estimated from placement, because the ECO was not
+routed. The two come from different extractions, so only differences of more
+than a few picoseconds count:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup release
+     - setup ECO
+     - hold release
+     - hold ECO
+   * - func, bist
+     - SS
+     - +8.0
+     - +3.6
+     - +25.8
+     - +25.9
+   * - func, bist
+     - TT
+     - +132.7
+     - +132.5
+     - +14.1
+     - +14.1
+   * - func, bist
+     - FF
+     - +181.7
+     - +182.3
+     - +7.5
+     - +8.1
+   * - shift
+     - SS, TT, FF
+     - +595.0, +626.6, +641.1
+     - +595.0, +626.6, +641.1
+     - +19.5, +12.7, +7.5
+     - +19.6, +13.1, +8.1
+   * - capture
+     - SS, TT, FF
+     - +597.7, +671.5, +707.0
+     - +598.3, +671.2, +707.1
+     - +19.5, +12.7, +7.5
+     - +19.6, +13.1, +8.1
+
+The worst setup path at SS after the copy ran from ``clip_ack`` in u_csr,
+whose QN drove 25.8 fF at a slew of 337 ps, to ``pend_clip[1]`` in
+u_sequencer (-1.7 ps estimated). The first repair session buffered it with
+the other slew misses and left +3.6 ps.
+
+Against the targets, on the repaired database before routing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - result
+     - from
+   * - at most 668 cells added
+     - 350 added, 42 removed, none resized or moved
+     - sign-off ``frozen`` figures
+   * - no start cell moved
+     - passed, with the 42 swept cells and 12 new clock sinks excepted
+     - sign-off ``frozen`` (6 of 6) and ``placement`` (4 of 4)
+   * - no port, pin or outline change
+     - passed
+     - sign-off ``frozen``
+   * - chains within 2%, new flops on their own groups' chains
+     - 705 to 713 flops, 1.13% apart, map agrees with the traced chains
+     - ``check_cells.py``, ``check_floorplan.py`` (every item passed)
+
+Open
+====
+
+The detailed route did not run to its end. ``eco/route.tcl`` on the repaired
+database grew to 12.7 GB at 10% of its first pass and to 21.7 GB soon after
+with four threads, against the 16 GB we had for it, and was stopped. The
+release's own ECO route took 13.5 GB at 10% and 30 GB at its peak with
+eight threads, so the router's memory hardly follows the thread count here.
+The route, fill, final report and GDS of the ECO (``make clip-eco`` from the
+repair sessions on) therefore have no result yet, and neither do the own
+checks of ``make clip-check``, which need ``6_final.odb``. The sign-off
+figures above were read on the repaired, unrouted database.
+
+The ``except`` names of ``[frozen]`` are those of rel5's database. The copy
+step writes the swept cells of each run to
+``build/flow/eco/kg2_clip/swept.txt``, named as sign-off prints them, and the
+list must be checked against it on the release database.
+
+``make clip-design`` applies the bench patch as well, which has not landed,
+so the copy for this run was made by hand with the RTL patch alone.
