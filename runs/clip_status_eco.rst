@@ -239,6 +239,15 @@ Against the targets, on the repaired database before routing:
      - 705 to 713 flops, 1.13% apart, map agrees with the traced chains
      - ``check_cells.py``, ``check_floorplan.py`` (every item passed)
 
+Sign-off ``equiv`` compared the repaired database's netlist with the patched
+netlist and passed (6 of 6 items, 48 s, with ``scan_en`` at 0). The shift
+simulation of ``scripts/scan_shift.py`` on that netlist, with the new chain
+map, loaded and unloaded all 16 chains::
+
+    CHAIN 1 phase 0 length 713 parity 1 load 257/257 unload 257/257
+    CHAIN 12 phase 3 length 710 parity 0 load 260/260 unload 260/260
+    SCAN SHIFT PASS: 16 chains, activity in build/eco/scan_sim/sim/shift_activity.vcd
+
 Open
 ====
 
@@ -250,7 +259,9 @@ eight threads, so the router's memory hardly follows the thread count here.
 The route, fill, final report and GDS of the ECO (``make clip-eco`` from the
 repair sessions on) therefore have no result yet, and neither do the own
 checks of ``make clip-check``, which need ``6_final.odb``. The sign-off
-figures above were read on the repaired, unrouted database.
+figures, the two own checks and the shift simulation above were run by hand on
+the repaired, unrouted database (the last repair session's ``12.odb``), and
+setup and hold after routing, routing markers and antennas are unchecked.
 
 The ``except`` names of ``[frozen]`` are those of rel5's database. The copy
 step writes the swept cells of each run to

@@ -220,3 +220,13 @@ extracted. The SRAM views are typical only and carry a 10% derate.
      - 136 (ECO route, in-session retry); 0 (fresh-session retry)
      - 
      - :doc:`rtl_registers`, :doc:`eco_stage`, :doc:`gate_level_time`
+   * - clip-rel5
+     - 4ead64a, on rel5's routed database
+     - clip-status ECO through its repair sessions (sign-off equiv, frozen and placement passed on the repaired database); detailed route stopped at 21.7 GB
+     - +3.6 (repair sessions' estimate, func SS)
+     - 
+     - +8.1 (repair sessions' estimate, FF)
+     - 
+     - not routed
+     - 11,397
+     - :doc:`clip_status_eco`

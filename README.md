@@ -95,6 +95,8 @@ Icarus Verilog, and Python 3 with numpy. The ASAP7 kit comes with the flow.
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make report-place` | timing of the placed design in each mode from its sign-off SDC |
 | `make chain-map` | copies the flow's chain-to-phase map to `doc/scan_chains.csv` |
+| `make clip-eco` | the clip-status ECO on the routed database: synthesis of the patched copy, cone copy, placement and scan of the new flops, then the ECO repair, route and GDS as variant `kg2_clip` |
+| `make clip-check` | the own checks of the routed database, run on the clip-status ECO's |
 
 `build/` is not committed. Each stage is redone when the content of its inputs
 changes.
@@ -122,6 +124,10 @@ which repeats every bench run (the two BIST runs among them) on that netlist.
 
 These are the next work, in the order we expect to take them.
 
+- The clip-status ECO has run through its repair sessions on rel5's database
+  (sign-off `equiv`, `frozen` and `placement` passed there), but its detailed
+  route needed over 16 GB and was stopped, so it has no routed database or GDS
+  yet (record Clip-status ECO stage).
 - A full `make signoff` of the current commit, which is the release run.
 - Five mutants survive the CI draw, three of the 30 and two of the 20. For
   each, no difference at the ports or registers was found, argued from the
