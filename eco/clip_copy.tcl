@@ -51,12 +51,12 @@ foreach register $registers {
 }
 
 # NETS
-# A boundary net is the existing net of the register output, macro output or port of the
-# same name. Every other net of the cones is new.
+# A boundary net is the existing net of the register, macro or unchanged cell output, or of
+# the port, of the same name. Every other net of the cones is new.
 set nets [dict create]
 set touched [dict create]
 proc net_for {name} {
-  global nets block boundary touched
+  global nets block boundary
   if {[dict exists $nets $name]} {
     return [dict get $nets $name]
   }
