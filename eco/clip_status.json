@@ -73,9 +73,10 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases/spread.hex",
-      "tests/cases/saturation.hex",
-      "tests/cases/two_anchors.hex"
+      "build/eco/clip_status/design/tests/cases/clip_split.hex",
+      "build/eco/clip_status/design/tests/cases/spread.hex",
+      "build/eco/clip_status/design/tests/cases/saturation.hex",
+      "build/eco/clip_status/design/tests/cases/two_anchors.hex"
     ],
     "timescale": "1ns/1ps",
     "seconds": 30,
@@ -91,7 +92,7 @@
       "+test=bist +seed=9",
       "+test=bist +seed=10 +mbist_fault=u_kernel_store.u_bank3,37,5 +mbist_expect=20",
       "+test=bist +seed=11 +mbist_fault=u_bank0,63,5,1 +mbist_expect=405",
-      "+test=cases +done_reset=4 +cases=tests/cases/spread.hex,tests/cases/saturation.hex,tests/cases/two_anchors.hex"
+      "+test=cases +done_reset=4 +cases=build/eco/clip_status/design/tests/cases/clip_split.hex,build/eco/clip_status/design/tests/cases/spread.hex,build/eco/clip_status/design/tests/cases/saturation.hex,build/eco/clip_status/design/tests/cases/two_anchors.hex"
     ]
   },
   "spec": "doc/plan.rst",
