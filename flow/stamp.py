@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import hashlib
+import os
 import pathlib
 import re
 
@@ -25,9 +26,11 @@ def main():
     parser.add_argument("--values", default="", help="make-line values the stage reads")
     args = parser.parse_args()
 
+    # Names count relative to the checkout, so that a build folder taken to another
+    # checkout of the same commit keeps its stamps.
     digest = hashlib.sha256()
     for name in args.inputs:
-        digest.update(name.encode())
+        digest.update(os.path.relpath(os.path.abspath(name)).encode())
         digest.update(pathlib.Path(name).read_bytes())
     if args.config:
         digest.update(config_sections(args.config, args.sections.split()).encode())
