@@ -16,7 +16,9 @@ power-grid section against the requirements alone, and B1 to B11 from a
 review of its revised bump alignment against the requirements alone. K1 to
 K6 came from a review of the section on the M8 bridges across the pin
 channels, against the requirements alone. S1 came from the sign-off rtl
-report of a release check, not from a review. Rows whose fix is still open
+report of a release check, not from a review. E1 to E8 came from a review of the
+clip-status ECO's revised sections (interface, Clip status, and plan, Clip
+events) against the requirements and the released interface alone. Rows whose fix is still open
 say so.
 
 .. list-table::
@@ -502,3 +504,85 @@ say so.
      - Sign-off rtl alone on the synthesized database (11,332 of 11,332
        registers proved, both readers read the RTL), bench, coverage and
        mutants; full sign-off of run rel5 (RTL register merges record)
+   * - E1
+     - The plan copied ``pend_clip`` into ``clip_req`` and cleared it when the
+       channel was idle, without saying what happens to a clip pulse at that
+       edge. An implementation in which the clear wins loses every clip that
+       finds the channel idle, so a target with one clipped byte never sets
+       KERNEL_CLIP.
+     - serious
+     - The plan states that ``pend_clip`` takes the pulses of the copy cycle,
+       and the RTL patch writes it so: the clear applies to the old value and
+       the pulses are ORed in after it.
+     - clip_split case (a target with a single clipped kernel byte) and the
+       registers run's one-byte KERNEL_CLIP target, in the bench of the clip-
+       status configuration
+   * - E2
+     - ``result_clip`` was set only when ``rq_value`` loaded with ``rq_valid``
+       rising. If results could load back to back, ``rq_valid`` would stay high
+       and the second clip would be missed.
+     - serious
+     - The plan states that ``rq_valid`` is a one-cycle pulse for each result,
+       at least 64 cycles apart, because the output requantizer takes no back-
+       pressure, and the flag is set with every valid result whose rounded
+       value is out of range.
+     - cases run (saturation case, 40% of results clip) and every run's check
+       of RESULT_CLIP against the model's clip count
+   * - E3
+     - The change request says the bits read 0 after a core reset as the other
+       event bits do, but the released interface keeps IRQ_STATUS and ``irq``
+       through a core reset alone. A bit set and enabled before a core reset
+       either stays (released rule) or clears (literal request).
+     - serious
+     - The interface follows the released rule for bits 0 to 6 and says so: a
+       core reset keeps IRQ_STATUS and ``irq`` and drops a clip still in the
+       hand-over. The register reset clears the bits.
+     - registers run: a core reset with KERNEL_CLIP set and enabled leaves the
+       bit and ``irq`` high; reset_core and reset_reg runs
+   * - E4
+     - "Sets IRQ_STATUS[6:5] from it" allows loading the request into both
+       bits, so a later result clip would clear an earlier KERNEL_CLIP without
+       a write.
+     - minor
+     - The plan states that rpn_csr ORs the request into IRQ_STATUS[6:5].
+     - cases run: the saturation case clips kernels and then results, and both
+       bits must read 1 at the end of the target
+   * - E5
+     - The interface defined a clip on the rounded value without fixing the
+       operands, and the plan flagged the saturation branch, which could
+       compare with >= and flag a value equal to a limit (v = 254, 255, -256,
+       -257 and -258 at M = 0x8000, S = 0).
+     - minor
+     - The plan defines both flags on the rounded value above 127 or below -128
+       (32767 and -32768), with M unsigned and S from 0 to 15 as in
+       Requantizers. The kernel flag's thresholds (``shifted_q > 254``, ``<
+       -257``) equal that test.
+     - model test of the five limit values; the case files' clip counts come
+       from the model. No bench case lands exactly on a limit at the ports
+   * - E6
+     - The 32-cycle bound counted from internal events, so a bench at the ports
+       could not check it, and a design that set RESULT_CLIP hundreds of cycles
+       late would pass.
+     - minor
+     - The interface adds bounds at the ports: KERNEL_CLIP is set before the
+       target's first result beat is offered, RESULT_CLIP within 32 cycles
+       after the beat that carries the clip is accepted.
+     - cases run: reads at both bounds for every clipping target
+   * - E7
+     - "Several clips in a row set the bit once" left open whether a clip after
+       a W1C in the middle of a run of clips sets the bit again.
+     - minor
+     - The interface says that every clip sets its bit, and a clip after a
+       clear sets it again.
+     - registers run: W1C sweep over the cycles next to the KERNEL_CLIP set,
+       in which each new clip sets the bit again after the last clear
+   * - E8
+     - For a register reset alone the text did not say which clips near the
+       release are dropped, so a bench could not state the expected bits after
+       a mid-traffic register reset.
+     - minor
+     - The interface gives the window: clips before the first edge that samples
+       ``reg_rst_n`` high are dropped, clips from the second edge after it set
+       the bit, and in between the outcome is free.
+     - registers run: a clip from the second clk edge after the release sets
+       the bit
