@@ -270,3 +270,52 @@ list must be checked against it on the release database.
 
 ``make clip-design`` applies the bench patch as well, which has not landed,
 so the copy for this run was made by hand with the RTL patch alone.
+
+Bench of the patched design
+===========================
+
+The bench patch (``eco/clip_status_bench.patch``) was written from the
+interface text. It adds clip counts to the model and the case files, the
+clip_split case (one target that clips a single kernel byte, one that clips a
+single result, one that clips neither but lands exactly on 127, -32768 and
+32767), and checks of bits 5 and 6 and their enables in every run. These runs
+were made on the patched copy:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - ``signoff run signoff/uakari_rpn_clip.toml --only design,bench``
+     - PASS, 12 of 12 runs
+   * - the same bench on the unpatched RTL
+     - SIGNOFF FAIL as it must be, 9 of 12 runs failed (for example "read of
+       0x014 returned 0x0000001f, expected 0x0000007f"); the BIST runs do not
+       touch the clip bits
+   * - ``--only coverage,mutants`` (default draw)
+     - PASS, the same five survivors as the release, none of the 53 drawn
+       mutants in the new logic
+   * - ``--only mutants --seed 1, 3, 4``
+     - the new-logic mutants drawn (``below`` stuck at 1 in ``result_clip``,
+       ``part_q[5]`` stuck at 0 in ``lane_clip``, ``reg_rst`` inverted at
+       ``clip_req``, ``core_rst`` stuck at 1 in ``clip_take``) are caught.
+       ``part_q[5]`` survived the first bench patch, and the registers run's
+       clip target now has two anchors, so that its one clipped byte lies on
+       output channel 766
+   * - ``--only mutants --seed 1`` and ``--seed 5``
+     - miss: 23 and 22 of 30 caught, below the bar, through survivors in
+       logic that the ECO does not touch. Seed 2 was not rerun with the last
+       bench patch
+
+Bench cycles went from 8,123,596 to 8,908,821 in all (+9.7%), almost all of
+it the clip_split case in the cases run (1.25 to 2.00 million cycles). The
+RTL runs took 43.7 s back to back against 33.1 s for the release bench on
+the same machine, above the 40 s of the bench note, so this is a miss. The
+list run alone went from 13.1 s to 17.1 s with the same cycles, and how much
+of that the patched RTL costs was not separated. The list run stays the
+longest gate-level start (3.0 million cycles against the cases run's 2.0).
+
+The write-and-set cycle is checked exactly for KERNEL_CLIP only. The set
+cycle of RESULT_CLIP cannot be pinned from the ports without a whole target
+for each try, so that bit is checked for its clear, its set again and its
+bound.
