@@ -230,3 +230,13 @@ extracted. The SRAM views are typical only and carry a 10% derate.
      - not routed
      - 11,397
      - :doc:`clip_status_eco`
+   * - rel6
+     - f9b7ae7 (release 1.2)
+     - clean checkout to GDS, views, ECO (DRT-1231 on the first route, fresh-session retry clean), full sign-off SIGNOFF PASS (28 passed); own report-clock failed on clk skew 82.9 ps at SS
+     - +8.0 (sign-off, worst of every mode and corner)
+     - 0
+     - +7.5 (sign-off, worst of every mode and corner)
+     - 0
+     - 0 (router and ECO); drc 0 markers (deck, 258 rules)
+     - 11,366
+     - :doc:`release_1_2`
