@@ -80,3 +80,51 @@ Release check
 
 ``signoff run signoff/uakari_rpn.toml --release`` ran on the same database,
 started while the recording run was still going, with its own folder.
+It ended with::
+
+    SIGNOFF PASS uakari_rpn: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its ``record`` check passed against the runs/signoff.csv of rel4, which the
+recording run had not yet replaced when it started. Its gatesim took 9,210 s
+and its drc 9,309 s, beside the recording run.
+
+Own scripts
+===========
+
+The own scripts ran after the sign-off command in the same make run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - result
+   * - check-floorplan-final
+     - passed (die 1.5011:1, 54.00% at the floorplan, macro rows and pin sides)
+   * - scan-shift, scan-selftest
+     - passed, 16 chains through the routed netlist, each fault caught
+   * - reset-check, reset-selftest
+     - passed
+   * - report-clock
+     - **failed**: clk skew 82.9 ps at SS against 80 ps
+   * - check-cells, clock-selftest
+     - passed, SLVT 1.02% (827 of 81,354), chains 705 to 710 flops (0.71%)
+   * - ir-maps
+     - still running when this record was written
+   * - check-views, views-selftest, mode-selftest, eco-report, eco-selftest
+     - not started when this record was written
+
+report-clock reads late arrivals with the SDC's 5% late derate::
+
+    clock     flops macros   min (ps)   max (ps)     skew  insertion     skew  result
+    clk       11080     14      246.2      329.1     82.9        350       80  FAIL
+    reg_clk     238      0      291.6      294.8      3.3        420       80  PASS
+      clk earliest u_out_requant/round_done$_SDFF_PP0_/CLK
+      clk latest   u_dma_in/in_data_q[0]$_DFF_P_/CLK
+
+At FF the same script read 68.4 ps, and sign-off's clocks check passed with
+a skew of 76.2 ps. rel4 read 312.2 ps for the latest clk sink and 64.3 ps of
+skew on the same script, so the latest sink of rel6 is 17 ps later. The RTL
+changed at 712070b, and the tree was built again from it. Which leaf grew has
+not been traced, and no fix has been tried. The row stands in
+signoff/pending, so the block is not signed off.
+

@@ -9,7 +9,7 @@ as 16-bit scores and box offsets on a 64-bit AXI4-Stream. The block is flat,
 in ASAP7 at 1.125 GHz, with 14 SRAM macros, and is tested with four-phase
 staggered scan shift and memory BIST.
 
-![Routed layout of run rel4, cell density (make doc-image-routed)](doc/images/routed.png)
+![Routed layout of run rel6, cell density (make doc-image-routed)](doc/images/routed.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the signals between units in
@@ -19,51 +19,43 @@ in [doc/interface.rst](doc/interface.rst), the signals between units in
 
 ## Status
 
-The design is **not signed off**. Release 1.1 is commit 10fbb55 (run rel4),
-and release 1.0 was commit 97c9b75 (run rel3).
+Release 1.2 is commit f9b7ae7 (run rel6). Its `make signoff` from a clean
+checkout ended the sign-off command in **SIGNOFF PASS** (28 checks passed,
+the rest not applicable), but one own script failed, so the block is **not
+signed off**. `report-clock` read a clk skew of 82.9 ps at SS against 80 ps
+(late arrivals with the 5% late derate), while sign-off's own `clocks`
+check passed at 76.2 ps. The row stands in `signoff/pending`. Release 1.1
+was commit 10fbb55 (run rel4), and release 1.0 commit 97c9b75 (run rel3).
 
-A release check of commit a0a56e4 (`make signoff` from a clean checkout)
-rebuilt rel4's database and ended in SIGNOFF FAIL, with 27 checks passed,
-`gatesim` failed and `rtl` open. `gatesim` ran out of time on the final
-netlist's list run, and `rtl` fell back to its second read behind 49 RTL
-registers that synthesis had merged. Since then:
-
-- Every RTL register is one that synthesis keeps under its own name (commit
-  712070b, record RTL register merges, review row S1).
-- The bench runs take 49.9 s on the RTL against 52.5 s, and sign-off's
-  patience is 6, derived from the final netlist's run times (record
-  Gate-level run time).
-- The ECO route runs again in a fresh session when a pin has no access
-  point (record ECO stage, Run rel5).
-
-Run rel5 rebuilt the block from commit 712070b. `rtl` passed alone (94 s) and
-in the full sign-off (780 s), so the two `tool:` rows were removed and
-`signoff/pending` is empty. rel5's ECO route had ended with 136 markers
-before the fix above, so its sign-off does not stand for the current
-commit, and no full run of the current commit has been made. The figures
-below are from rel4 unless a row says otherwise.
+`signoff run signoff/uakari_rpn.toml --release` on rel6's database gave
+SIGNOFF PASS with 29 checks passed. Of the own scripts, check-floorplan-final,
+scan-shift, scan-selftest, reset-check, reset-selftest, check-cells and
+clock-selftest passed and report-clock failed. ir-maps was still running, and
+check-views, views-selftest, mode-selftest, eco-report and eco-selftest had
+not started, when these figures were committed, so they are not judged for
+rel6.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| target cycles (one full-size target) | at most 1,562,500 | 1,246,451 | rel4, sign-off `bench` |
-| cells of the synthesized netlist | planned 50,000, ceiling 100,000 | 81,678 | rel4, sign-off `size` and `record` |
-| setup, all modes and corners | met | met, worst +11.4 ps | rel4, sign-off `slack` |
-| hold, all modes and corners | met | met, worst +2.8 ps | rel4, sign-off `slack` |
-| outline | 1.5:1, 54% utilization | die 282.096 x 187.920 um (1.501:1), 54.03% at the floorplan | rel4, `check-floorplan-final` |
-| scan chains | 16, four a phase, within 2% | 16 chains of 705 to 710 flops, 0.71% apart, four a phase; the shift simulation of the routed netlist passed | rel4, `check-cells`, `scan-shift` |
-| SLVT share | at most 28% of cells | 1.06% (861 of 81,559) | rel4, `check-cells` |
-| insertion delay at SS | 350 ps on clk, 420 ps on reg_clk | clk 312.2 ps, reg_clk 292.3 ps (FF: 215.4 and 184.6 ps) | rel4, `report-clock` |
-| skew at SS | 80 ps | clk 64.3 ps, reg_clk 7.0 ps (FF: 52.3 and 6.6 ps); sign-off `clocks` passed | rel4 |
-| static IR drop | 3% at 1.25 times load (2.4% at the workload) | sign-off at the workload: VDD 1.56%, VSS 1.42%; own maps at 1.25 times the simulated load (VDD/VSS): func 1.85/1.68%, shift 0.84/0.73%, capture 0.82/0.72%, bist 1.46/2.16%, all under 3%; correlation is the heavier of correlation and shift | rel4, sign-off `ir`, `ir-maps` ([maps](runs/images/ir_rel4)) |
-| slew, capacitance, port buffers | none over | none | rel4, sign-off `electrical` |
-| routing and DRC | clean | no global-route overflow, no routing marker; drc clean on the 111 windows drawn | rel4, sign-off `routing` and `drc` |
-| cell area | (for the IR figures) | 11,388 um2 | rel4, sign-off `record` |
-| power at the workload | (for the IR figures) | 39.6 mW | rel4, sign-off `power` |
-| RTL against netlist | proved | equiv passed; rtl proved 11,332 of 11,332 registers and 1,942 of 1,942 macro inputs in the full run | rel5, sign-off `equiv` and `rtl` |
-| gate-level bench, BIST | every run passes | every run of the 12 tests passed on the routed netlist, BIST with its injected faults among them | rel4, sign-off `gatesim` (24 of 24 items) |
+| target cycles (one full-size target) | at most 1,562,500 | 1,246,451 | rel6, sign-off `bench` |
+| cells of the synthesized netlist | planned 50,000, ceiling 100,000 | 81,649 | rel6, sign-off `size` and `record` |
+| setup, all modes and corners | met | met, worst +8.0 ps (func and bist at SS) | rel6, sign-off `slack` |
+| hold, all modes and corners | met | met, worst +7.5 ps (every mode at FF) | rel6, sign-off `slack` |
+| outline | 1.5:1, 54% utilization | die 282.096 x 187.920 um (1.501:1), 54.00% at the floorplan | rel6, `check-floorplan-final` |
+| scan chains | 16, four a phase, within 2% | 16 chains of 705 to 710 flops, 0.71% apart, four a phase; the shift simulation of the routed netlist passed | rel6, `check-cells`, `scan-shift` |
+| SLVT share | at most 28% of cells | 1.02% (827 of 81,354) | rel6, `check-cells` |
+| insertion delay at SS | 350 ps on clk, 420 ps on reg_clk | clk 329.1 ps, reg_clk 294.8 ps (FF: 228.0 and 184.6 ps) | rel6, `report-clock` |
+| skew at SS | 80 ps | **clk 82.9 ps (miss)**, reg_clk 3.3 ps (FF: 68.4 and 3.4 ps); sign-off `clocks` passed with 76.2 ps | rel6 |
+| static IR drop | 3% at 1.25 times load (2.4% at the workload) | sign-off at the workload: VDD 1.56%, VSS 1.44%; own maps of rel6 not finished (rel4's, at 1.25 times the simulated load: func 1.85/1.68%, shift 0.84/0.73%, capture 0.82/0.72%, bist 1.46/2.16%) | rel6, sign-off `ir`; rel4, `ir-maps` ([maps](runs/images/ir_rel4)) |
+| slew, capacitance, port buffers | none over | none | rel6, sign-off `electrical` |
+| routing and DRC | clean | no global-route overflow, no routing marker; drc 0 markers of 258 rules | rel6, sign-off `routing` and `drc` |
+| cell area | (for the IR figures) | 11,366 um2 | rel6, sign-off `record` |
+| power at the workload | (for the IR figures) | 39.6 mW | rel6, sign-off `power` |
+| RTL against netlist | proved | equiv passed; rtl proved 11,332 of 11,332 registers, 125 outputs and 1,942 macro inputs | rel6, sign-off `equiv` and `rtl` |
+| gate-level bench, BIST | every run passes | every run of the 12 tests passed on both netlists from four starts, BIST with its injected faults among them | rel6, sign-off `gatesim` (24 of 24 items) |
 
 `runs/signoff.csv` is written by `make signoff SIGNOFF_FLAGS=--record` and
-holds the figures of run rel4.
+holds the figures of run rel6 (record Release run rel6).
 
 ### RTL freeze
 
@@ -124,11 +116,15 @@ which repeats every bench run (the two BIST runs among them) on that netlist.
 
 These are the next work, in the order we expect to take them.
 
-- The clip-status ECO has run through its repair sessions on rel5's database
-  (sign-off `equiv`, `frozen` and `placement` passed there), but its detailed
-  route needed over 16 GB and was stopped, so it has no routed database or GDS
-  yet (record Clip-status ECO stage).
-- A full `make signoff` of the current commit, which is the release run.
+- clk skew at SS is 82.9 ps against 80 ps in our `report-clock` (rel6). The
+  latest sink, u_dma_in/in_data_q[0], arrives 17 ps later than the latest of
+  rel4, whose skew read 64.3 ps on the same script. The cause in the tree has
+  not been traced yet, and no fix has been tried.
+- The clip-status ECO (IRQ_STATUS bits 5 and 6) has its specification,
+  review, RTL and bench patches, and its stage through the repair sessions
+  (record Clip-status ECO stage). It has not yet been routed, finished and
+  signed off on the release database, and `make signoff` does not yet run it.
+- The own scripts of rel6 from ir-maps on (record Release run rel6).
 - Five mutants survive the CI draw, three of the 30 and two of the 20. For
   each, no difference at the ports or registers was found, argued from the
   mutated netlist: the kernel-store collar's BIST write enable stuck at 1
@@ -137,7 +133,7 @@ These are the next work, in the order we expect to take them.
   start clears it), the line buffer's row-end flag with one write condition
   stuck (never held a second cycle), and an inverted March element bit in
   rpn_mbist (it acts only after the last March operation).
-- Sign-off took about 2 hours in rel4 (rtl, gatesim and drc are the longest), against 2.5 for the flow to the GDS with the ECO stage. In rel5 the flow took 1.5 hours to the routed ECO input and `gatesim` spent about 25 minutes on each start of the list run.
+- In rel6 the flow took 2 h 50 min from the checkout to the views, and the sign-off command 2 h 5 min (gatesim 7,299 s, drc 6,871 s, rtl 1,568 s), beside a second sign-off and other work.
 - In shift and capture no reg_clk is defined, because the register-clock
   flops run on scan_clk3 there. Sign-off's sdc check passes with the locked
   reg_clk entry binding nothing in those modes.
