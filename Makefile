@@ -426,6 +426,5 @@ ci:
 	echo "$$((bench_passed + flow_passed)) passed, $$((bench_failed + flow_failed)) failed"; \
 	test $$((bench_failed + flow_failed)) -eq 0
 
-include eco/clip_status.mk
 
 FORCE:

@@ -39,7 +39,8 @@
     "top": "uakari_rpn_tb",
     "files": ["tb/uakari_rpn_tb_model.sv", "tb/uakari_rpn_tb.sv"],
     "inc": [],
-    "data": ["tests/cases/spread.hex", "tests/cases/saturation.hex", "tests/cases/two_anchors.hex"],
+    "data": ["tests/cases/clip_split.hex",
+      "tests/cases/spread.hex", "tests/cases/saturation.hex", "tests/cases/two_anchors.hex"],
     "timescale": "1ns/1ps",
     "seconds": 30,
     "plusargs": [
@@ -54,7 +55,7 @@
       "+test=bist +seed=9",
       "+test=bist +seed=10 +mbist_fault=u_kernel_store.u_bank3,37,5 +mbist_expect=20",
       "+test=bist +seed=11 +mbist_fault=u_bank0,63,5,1 +mbist_expect=405",
-      "+test=cases +done_reset=4 +cases=tests/cases/spread.hex,tests/cases/saturation.hex,tests/cases/two_anchors.hex"
+      "+test=cases +done_reset=4 +cases=tests/cases/clip_split.hex,tests/cases/spread.hex,tests/cases/saturation.hex,tests/cases/two_anchors.hex"
     ]
   },
   "spec": "doc/plan.rst",

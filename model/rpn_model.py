@@ -99,6 +99,12 @@ def requantize(value, scale, low, high):
     return np.clip(rounded >> (16 + shift), low, high)
 
 
+def clipped(value, scale, low, high):
+    mult, shift = split_scale(scale)
+    rounded = (np.asarray(value, dtype=np.int64) * mult + (1 << (15 + shift))) >> (16 + shift)
+    return (rounded < low) | (rounded > high)
+
+
 def rq8(value, kg_scale):
     return requantize(value, kg_scale, -128, 127)
 
@@ -165,6 +171,22 @@ def results_from_sums(sums, cls_scale, box_scale):
     return results
 
 
+# CLIP EVENTS
+# A clip is a requantized value whose rounded value lies outside the range, so
+# a value that rounds exactly to a limit is not one.
+
+def kernel_clips(sums, kg_scale):
+    return clipped(sums, kg_scale, -128, 127)
+
+
+def result_clips(sums, cls_scale, box_scale):
+    clips = np.empty(sums.shape, dtype=bool)
+    for kernel in range(sums.shape[0]):
+        scale = cls_scale if is_score_kernel(kernel) else box_scale
+        clips[kernel] = clipped(sums[kernel], scale, -32768, 32767)
+    return clips
+
+
 # TARGETS AND LISTS
 
 @dataclasses.dataclass(frozen=True)
@@ -207,6 +229,8 @@ class Target:
     kernels: np.ndarray
     correlation_sums: np.ndarray
     results: np.ndarray
+    kernel_clip_count: int
+    result_clip_count: int
 
 
 def run_data(template, weights, search, config):
@@ -214,7 +238,9 @@ def run_data(template, weights, search, config):
     kernels = kernels_from_sums(sums, config.kg_scale)
     correlation = correlation_sums(kernels, search)
     results = results_from_sums(correlation, config.cls_scale, config.box_scale)
-    return Target(template, weights, search, sums, kernels, correlation, results)
+    return Target(template, weights, search, sums, kernels, correlation, results,
+                  int(kernel_clips(sums, config.kg_scale).sum()),
+                  int(result_clips(correlation, config.cls_scale, config.box_scale).sum()))
 
 
 def run_target(seeds, config):
@@ -257,6 +283,14 @@ def list_result_beats(seed_list, config):
         target = run_target(seeds, config)
         beats.extend(result_beats(target.results, config.slot(index)))
     return beats
+
+
+def list_clip_counts(seed_list, config):
+    counts = []
+    for seeds in seed_list:
+        target = run_target(seeds, config)
+        counts.append((target.kernel_clip_count, target.result_clip_count))
+    return counts
 
 
 # INPUT STREAMS
@@ -321,9 +355,10 @@ def weight_stream_position(output, channel, dy, dx, anchors, channels_per_group)
 
 HEADER_FIXED_WORDS = 10
 WORDS_PER_BEAT = 3
+WORDS_PER_CLIP_COUNT = 2
 
 
-def case_words(config, seed_list, beats):
+def case_words(config, seed_list, beats, clip_counts):
     header = [0, len(seed_list), config.anchors, config.list_count,
               config.list_slot0, config.list_slot1,
               config.kg_scale, config.cls_scale, config.box_scale]
@@ -335,14 +370,29 @@ def case_words(config, seed_list, beats):
     for beat in beats:
         words += [beat.tdata >> 32, beat.tdata & 0xFFFFFFFF,
                   beat.tkeep | (beat.tuser << 8) | (beat.tlast << 12)]
+    for kernel, result in clip_counts:
+        words += [kernel, result]
     return header, words
 
 
-def read_case(path):
+def case_file_words(path):
     words = []
     for line in pathlib.Path(path).read_text().splitlines():
         text = line.split("//", 1)[0].strip()
         words += [int(token, 16) for token in text.split()]
+    return words
+
+
+def read_clip_counts(path):
+    words = case_file_words(path)
+    targets = words[1]
+    start = words[0] + WORDS_PER_BEAT * words[words[0] - 1]
+    return [tuple(words[start + WORDS_PER_CLIP_COUNT * index:start + WORDS_PER_CLIP_COUNT * (index + 1)])
+            for index in range(targets)]
+
+
+def read_case(path):
+    words = case_file_words(path)
     header_words = words[0]
     targets = words[1]
     if header_words != HEADER_FIXED_WORDS + 3 * targets:
@@ -355,8 +405,8 @@ def read_case(path):
     seed_list = [Seeds(*words[9 + 3 * index:12 + 3 * index]) for index in range(targets)]
     beat_count = words[header_words - 1]
     body = words[header_words:]
-    if len(body) != WORDS_PER_BEAT * beat_count:
-        raise ValueError(f"{path}: {len(body)} words for {beat_count} beats")
+    if len(body) != WORDS_PER_BEAT * beat_count + WORDS_PER_CLIP_COUNT * targets:
+        raise ValueError(f"{path}: {len(body)} words for {beat_count} beats and {targets} clip counts")
     beats = []
     for index in range(beat_count):
         high, low, side = body[WORDS_PER_BEAT * index:WORDS_PER_BEAT * (index + 1)]
@@ -490,6 +540,9 @@ def main(argv=None):
     if args.command == "check":
         config, seed_list, expected = read_case(args.case)
         mismatches = compare_beats(expected, list_result_beats(seed_list, config))
+        counts = list_clip_counts(seed_list, config)
+        if read_clip_counts(args.case) != counts:
+            mismatches.append(f"clip counts {read_clip_counts(args.case)}, expected {counts}")
         for line in mismatches[:20]:
             print(line)
         print(f"{args.case}: {len(expected)} beats, {len(mismatches)} mismatches")

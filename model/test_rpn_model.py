@@ -92,6 +92,12 @@ def test_requantize_against_fractions():
             assert got16[index] == exact_rq(value, scale, -32768, 32767), (value, hex(scale))
 
 
+def test_clip_is_outside_the_range_after_rounding():
+    values = np.array([253, 254, 255, -256, -257, -258])
+    assert list(model.clipped(values, 0x8000, -128, 127)) == [False, False, True, False, False, True]
+    assert list(model.rq8(values, 0x8000)) == [127, 127, 127, -128, -128, -128]
+
+
 def test_requantize_rejects_wide_input():
     for value in (1 << 31, -(1 << 31) - 1):
         try:
@@ -231,6 +237,11 @@ def test_cases_match_model():
     for name in gen_cases.CASES:
         config, seed_list, expected = model.read_case(CASES_DIR / f"{name}.hex")
         assert model.compare_beats(expected, model.list_result_beats(seed_list, config)) == []
+        assert model.read_clip_counts(CASES_DIR / f"{name}.hex") == model.list_clip_counts(seed_list, config)
+
+
+def test_clip_split_case_separates_the_clips():
+    assert model.read_clip_counts(CASES_DIR / "clip_split.hex") == [(1, 0), (0, 1), (0, 0)]
 
 
 def test_saturation_case_covers_limits():

@@ -38,6 +38,8 @@ module rpn_csr #(
   output logic         done_ack,
   input  logic [1:0]   err_req,            // bit 0 DMA_LAST_ERR, bit 1 SRCH_LAST_ERR
   output logic         err_ack,
+  input  logic [1:0]   clip_req,           // bit 0 KERNEL_CLIP, bit 1 RESULT_CLIP
+  output logic         clip_ack,
   input  logic         busy,
   input  logic [3:0]   target_index,
   input  logic [1:0]   phase,
@@ -76,6 +78,21 @@ module rpn_csr #(
   localparam logic [1:0] RespOkay   = 2'b00;
   localparam logic [1:0] RespSlverr = 2'b10;
 
+  // REGISTER RESET STAGES
+  // The readys fall at the first reg_clk edge that sees reg_rst, and the rest of the
+  // register logic takes the reset two reg_clk edges later. A request handed over up to
+  // that first edge is therefore still answered, if its response is accepted at once,
+  // and no request is handed over at an edge at which the register logic is in reset.
+  // The pin's release reaches both at the same edge.
+  logic [1:0] rst_seen_q;
+  logic       logic_rst;
+
+  always_ff @(posedge reg_clk) begin
+    rst_seen_q <= {rst_seen_q[0] & reg_rst, reg_rst};
+  end
+
+  assign logic_rst = reg_rst & rst_seen_q[1];
+
   // WRITE ADDRESS AND DATA
   logic        aw_full;
   logic [9:0]  aw_word;
@@ -107,7 +124,7 @@ module rpn_csr #(
   end
 
   always_ff @(posedge reg_clk) begin
-    if (reg_rst) begin
+    if (logic_rst) begin
       aw_full <= 1'b0;
       w_full <= 1'b0;
     end else begin
@@ -152,9 +169,11 @@ module rpn_csr #(
   logic start_req_next;
 
   assign start_idle = ~busy & ~start_ack;
-  assign start_begin = start_write & start_idle & ~core_rst;
-  assign start_error = start_write & ~start_idle & ~core_rst;
-  assign start_resolved = start_req & (start_ack | core_rst);
+  // A START that takes effect while either reset is seen is answered and dropped, and a
+  // start still being handed over when either reset is seen is answered at that edge.
+  assign start_begin = start_write & start_idle & ~core_rst & ~reg_rst;
+  assign start_error = start_write & ~start_idle & ~core_rst & ~reg_rst;
+  assign start_resolved = start_req & (start_ack | core_rst | reg_rst);
 
   always_comb begin
     start_req_next = start_req;
@@ -181,7 +200,7 @@ module rpn_csr #(
   assign bvalid_next = b_set | (bvalid_q & ~csr_bready);
 
   always_ff @(posedge reg_clk) begin
-    if (reg_rst) begin
+    if (logic_rst) begin
       bvalid_q <= 1'b0;
       bresp_q <= RespOkay;
     end else begin
@@ -240,13 +259,19 @@ module rpn_csr #(
   end
 
   always_ff @(posedge reg_clk) begin
-    if (reg_rst) begin
+    if (logic_rst) begin
       ar_full <= 1'b0;
       skid_full <= 1'b0;
-      arready_q <= 1'b0;
     end else begin
       ar_full <= skid_full | ar_take | (ar_full & ~r_load);
       skid_full <= skid_full_next;
+    end
+  end
+
+  always_ff @(posedge reg_clk) begin
+    if (reg_rst) begin
+      arready_q <= 1'b0;
+    end else begin
       arready_q <= ~skid_full_next;
     end
   end
@@ -254,8 +279,8 @@ module rpn_csr #(
   assign csr_arready = arready_q;
 
   // REGISTERS
-  logic [4:0]  irq_status;
-  logic [4:0]  irq_enable;
+  logic [6:0]  irq_status;
+  logic [6:0]  irq_enable;
   logic [2:0]  anchors;
   logic [3:0]  list_count;
   logic [31:0] list_slot0;
@@ -268,7 +293,7 @@ module rpn_csr #(
   assign w_mask = {{8{w_strb[3]}}, {8{w_strb[2]}}, {8{w_strb[1]}}, {8{w_strb[0]}}};
 
   always_ff @(posedge reg_clk) begin
-    if (reg_rst) begin
+    if (logic_rst) begin
       anchors <= 3'd5;
       list_count <= 4'd1;
       list_slot0 <= 32'h7654_3210;
@@ -330,7 +355,7 @@ module rpn_csr #(
   assign err_take = (|err_req) & ~err_ack & ~core_rst;
 
   always_ff @(posedge reg_clk) begin
-    if (reg_rst) begin
+    if (logic_rst) begin
       done_ack <= 1'b0;
       err_ack <= 1'b0;
     end else begin
@@ -339,26 +364,41 @@ module rpn_csr #(
     end
   end
 
+  // CLIP EVENTS
+  logic clip_take;
+
+  assign clip_take = (|clip_req) & ~clip_ack & ~core_rst;
+
+  always_ff @(posedge reg_clk) begin
+    if (logic_rst) begin
+      clip_ack <= 1'b0;
+    end else begin
+      clip_ack <= clip_take | (clip_ack & (|clip_req));
+    end
+  end
+
   // INTERRUPT
   // A 1 written to IRQ_STATUS in the cycle in which the hardware sets the bit leaves it set.
-  logic [4:0] irq_set;
-  logic [4:0] irq_clear;
-  logic [4:0] irq_status_next;
-  logic [4:0] irq_enable_next;
+  logic [6:0] irq_set;
+  logic [6:0] irq_clear;
+  logic [6:0] irq_status_next;
+  logic [6:0] irq_enable_next;
 
   assign irq_set[0] = done_take & done_kind[1];
   assign irq_set[1] = done_take & done_kind[0];
   assign irq_set[2] = err_take & err_req[0];
   assign irq_set[3] = err_take & err_req[1];
   assign irq_set[4] = start_error;
-  assign irq_clear = (write_irq_status & w_strb[0]) ? w_data[4:0] : 5'd0;
+  assign irq_set[5] = clip_take & clip_req[0];
+  assign irq_set[6] = clip_take & clip_req[1];
+  assign irq_clear = (write_irq_status & w_strb[0]) ? w_data[6:0] : 7'd0;
 
   always_comb begin
     irq_status_next = (irq_status & ~irq_clear) | irq_set;
-    irq_enable_next = write_irq_enable ? w_data[4:0] : irq_enable;
-    if (reg_rst) begin
-      irq_status_next = 5'd0;
-      irq_enable_next = 5'd0;
+    irq_enable_next = write_irq_enable ? w_data[6:0] : irq_enable;
+    if (logic_rst) begin
+      irq_status_next = 7'd0;
+      irq_enable_next = 7'd0;
     end
   end
 
@@ -379,8 +419,8 @@ module rpn_csr #(
       WordConfig:      read_value = ConfigValue;
       WordCtrl:        read_value = 32'd0;
       WordStatus:      read_value = {8'd0, targets_done, 6'd0, phase, target_index, 3'd0, busy};
-      WordIrqStatus:   read_value = {27'd0, irq_status};
-      WordIrqEnable:   read_value = {27'd0, irq_enable};
+      WordIrqStatus:   read_value = {25'd0, irq_status};
+      WordIrqEnable:   read_value = {25'd0, irq_enable};
       WordAnchors:     read_value = {29'd0, anchors};
       WordListCount:   read_value = {28'd0, list_count};
       WordListSlot0:   read_value = list_slot0;
@@ -401,7 +441,7 @@ module rpn_csr #(
   logic [1:0]  rresp_q;
 
   always_ff @(posedge reg_clk) begin
-    if (reg_rst) begin
+    if (logic_rst) begin
       rvalid_q <= 1'b0;
       rresp_q <= RespOkay;
     end else if (r_load) begin

@@ -10,6 +10,7 @@ module rpn_kg_requant #(
   input  logic [15:0]   kg_mult,
   input  logic [3:0]    kg_shift,
   output logic          kg_done,
+  output logic          kernel_clip,
 
   // HOLDING REGISTERS
   input  logic          hold_valid,
@@ -252,6 +253,35 @@ module rpn_kg_requant #(
   end
 
   assign ks_wr_data = wr_data_q;
+
+  // CLIP FLAG
+  // A clip is flagged in the cycle in which its word is written, like a result at its
+  // hand-over, so that a register reset ending just before the write cannot drop it.
+  // word_clip_q gathers the lanes from the clamp's own input, and in a straddling group
+  // only the lanes that the pass writes.
+  logic         clamped;
+  logic [N-1:0] lane_clip;
+  logic         word_clip_q;
+
+  assign clamped = (shifted_q > 33'sd254) | (shifted_q < -33'sd257);
+
+  always_comb begin
+    for (int n = 0; n < N; n++) begin
+      lane_clip[n] = clamped & (step_q == 4'(6 + n)) & (channel[n][10:4] == part_q);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    word_clip_q <= (|lane_clip) | (word_clip_q & (step_q != 4'd6));
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      kernel_clip <= 1'b0;
+    end else begin
+      kernel_clip <= word_clip_q & (step_q == 4'(MERGE_STEP));
+    end
+  end
 
 `ifndef SYNTHESIS
   // Checks start with the first reset, so a random start state is not judged.

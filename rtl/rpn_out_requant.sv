@@ -20,7 +20,10 @@ module rpn_out_requant (
   output logic        rq_valid,
   output logic [15:0] rq_value,
   output logic        rq_line_end,
-  output logic        rq_target_end
+  output logic        rq_target_end,
+
+  // SEQUENCER
+  output logic        result_clip
 );
 
   // A new sum comes at most once every 64 cycles, one for each 64 correlation
@@ -114,6 +117,15 @@ module rpn_out_requant (
       rq_value <= 16'h8000;
     end else begin
       rq_value <= rounded[15:0];
+    end
+  end
+
+  // CLIP FLAG
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      result_clip <= 1'b0;
+    end else begin
+      result_clip <= round_done & (above | below);
     end
   end
 

@@ -18,6 +18,8 @@ module rpn_sequencer (
   input  logic         done_ack,
   output logic [1:0]   err_req,            // bit 0 DMA_LAST_ERR, bit 1 SRCH_LAST_ERR
   input  logic         err_ack,
+  output logic [1:0]   clip_req,           // bit 0 KERNEL_CLIP, bit 1 RESULT_CLIP
+  input  logic         clip_ack,
   output logic         busy,
   output logic [3:0]   target_index,
   output logic [1:0]   phase,
@@ -28,6 +30,7 @@ module rpn_sequencer (
   input  logic         tmpl_load_done,
   output logic         kg_start,
   input  logic         kg_done,
+  input  logic         kernel_clip,
   input  logic         dma_last_err,
   output logic [4:0]   kernel_count,
   output logic [15:0]  kg_mult,
@@ -40,6 +43,7 @@ module rpn_sequencer (
   input  logic         kernels_free,
   input  logic         target_done,
   input  logic         srch_last_err,
+  input  logic         result_clip,
   output logic [15:0]  cls_mult,
   output logic [3:0]   cls_shift,
   output logic [15:0]  box_mult,
@@ -319,6 +323,26 @@ module rpn_sequencer (
         err_req <= pend_err;
       end else if (err_ack) begin
         err_req <= 2'd0;
+      end
+    end
+  end
+
+  // CLIP EVENTS
+  logic [1:0] pend_clip;
+  logic       clip_raise;
+
+  assign clip_raise = (|pend_clip) & ~(|clip_req) & ~clip_ack;
+
+  always_ff @(posedge clk) begin
+    if (rst || reg_rst) begin
+      pend_clip <= 2'd0;
+      clip_req <= 2'd0;
+    end else begin
+      pend_clip <= (pend_clip & ~{2{clip_raise}}) | {result_clip, kernel_clip};
+      if (clip_raise) begin
+        clip_req <= pend_clip;
+      end else if (clip_ack) begin
+        clip_req <= 2'd0;
       end
     end
   end

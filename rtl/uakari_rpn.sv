@@ -132,6 +132,8 @@ module uakari_rpn #(
   logic        done_ack;
   logic [1:0]  err_req;
   logic        err_ack;
+  logic [1:0]  clip_req;
+  logic        clip_ack;
   logic        busy;
   logic [3:0]  target_index;
   logic [1:0]  phase;
@@ -175,6 +177,8 @@ module uakari_rpn #(
     .done_ack      (done_ack),
     .err_req       (err_req),
     .err_ack       (err_ack),
+    .clip_req      (clip_req),
+    .clip_ack      (clip_ack),
     .busy          (busy),
     .target_index  (target_index),
     .phase         (phase),
@@ -193,6 +197,7 @@ module uakari_rpn #(
   logic        kg_start;
   logic        kg_done;
   logic        dma_last_err;
+  logic        kernel_clip;
   logic [4:0]  kernel_count;
   logic [15:0] kg_mult;
   logic [3:0]  kg_shift;
@@ -202,6 +207,7 @@ module uakari_rpn #(
   logic        kernels_free;
   logic        target_done;
   logic        srch_last_err;
+  logic        result_clip;
   logic [15:0] cls_mult;
   logic [3:0]  cls_shift;
   logic [15:0] box_mult;
@@ -225,6 +231,8 @@ module uakari_rpn #(
     .done_ack        (done_ack),
     .err_req         (err_req),
     .err_ack         (err_ack),
+    .clip_req        (clip_req),
+    .clip_ack        (clip_ack),
     .busy            (busy),
     .target_index    (target_index),
     .phase           (phase),
@@ -234,6 +242,7 @@ module uakari_rpn #(
     .kg_start        (kg_start),
     .kg_done         (kg_done),
     .dma_last_err    (dma_last_err),
+    .kernel_clip     (kernel_clip),
     .kernel_count    (kernel_count),
     .kg_mult         (kg_mult),
     .kg_shift        (kg_shift),
@@ -243,6 +252,7 @@ module uakari_rpn #(
     .kernels_free    (kernels_free),
     .target_done     (target_done),
     .srch_last_err   (srch_last_err),
+    .result_clip     (result_clip),
     .cls_mult        (cls_mult),
     .cls_shift       (cls_shift),
     .box_mult        (box_mult),
@@ -381,6 +391,7 @@ module uakari_rpn #(
     .kg_mult      (kg_mult),
     .kg_shift     (kg_shift),
     .kg_done      (kg_done),
+    .kernel_clip  (kernel_clip),
     .hold_valid   (hold_valid),
     .hold_base    (hold_base),
     .hold_tap     (hold_tap),
@@ -523,7 +534,8 @@ module uakari_rpn #(
     .rq_valid        (rq_valid),
     .rq_value        (rq_value),
     .rq_line_end     (rq_line_end),
-    .rq_target_end   (rq_target_end)
+    .rq_target_end   (rq_target_end),
+    .result_clip     (result_clip)
   );
 
   rpn_result_out u_result_out (

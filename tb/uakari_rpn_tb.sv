@@ -24,6 +24,8 @@ module uakari_rpn_tb;
   localparam int DMA_LAST_ERR  = 2;
   localparam int SRCH_LAST_ERR = 3;
   localparam int START_ERR     = 4;
+  localparam int KERNEL_CLIP   = 5;
+  localparam int RESULT_CLIP   = 6;
 
   localparam logic [1:0] OKAY   = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
@@ -38,6 +40,13 @@ module uakari_rpn_tb;
   localparam int EVENT_LATENCY = 32;
   localparam int IRQ_LAG       = 6;
   localparam int BIST_CYCLES   = 20480;
+
+  // A result leaves its requantizer no earlier than RESULT_CYCLES cycles per
+  // result of its target after the last weight beat, because correlation
+  // completes at most one result in that time. A clip that a core reset drops
+  // may still reach IRQ_STATUS up to CLIP_DROP cycles into the reset.
+  localparam int RESULT_CYCLES = 64;
+  localparam int CLIP_DROP     = 4;
   localparam int TARGET_BOUND  = 1562500;
   localparam int MAX_ERRORS    = 20;
   localparam int NO_STOP       = 32'h7FFF_FFFF;
@@ -278,14 +287,42 @@ module uakari_rpn_tb;
   // For each IRQ_STATUS bit the bench keeps the cycle of its last event and of
   // its last clear, and derives whether the bit may be set and whether it must.
   longint     event_cycle [5];
-  longint     clear_cycle [5];
+  longint     clear_cycle [7];
   longint     epoch_possible = -NEVER;    // events before this were dropped by a register reset
   longint     epoch_certain = -NEVER;
   bit         event_cut [5];              // a core reset came before the event was surely taken
-  logic [4:0] enable_now = '0;
-  logic [4:0] enable_before = '0;
+  logic [6:0] enable_now = '0;
+  logic [6:0] enable_before = '0;
   longint     enable_cycle = -NEVER;
   bit         irq_seen = 1'b0;
+
+  // CLIP MODEL
+  // A clipping target opens a span for each bit, from the earliest cycle at
+  // which one of its clips can set the bit to the latest (NEVER while open).
+  // The bit must be set after clip_certain_at, which only a clip known to come
+  // after the last clear and register reset can move.
+  int         span_bit [$];
+  longint     span_from [$];
+  longint     span_by [$];
+  longint     clip_certain_at [KERNEL_CLIP:RESULT_CLIP];
+
+  // Clips of the list under test, from the bench model
+  bit         dma_group_clip [$];         // the beat ends a kernel group with a clipped byte
+  bit         result_clip_beat [$];       // the result beat carries a clipped result
+  int         result_clip_walk [$];       // walk index of that result in its target
+  int         target_kernel_clips [MAX_TARGETS];
+  int         target_result_clips [MAX_TARGETS];
+  int         target_clip_beats [MAX_TARGETS];
+  int         target_first_clip_walk [MAX_TARGETS];
+  int         target_first_clip_beat [MAX_TARGETS];
+
+  // Clips of the run since the last start of the list
+  int         kernel_span [MAX_TARGETS];
+  longint     kernel_latest_end [MAX_TARGETS];
+  int         result_span [MAX_TARGETS];
+  int         clip_beats_left [MAX_TARGETS];
+  longint     weights_done_cycle [MAX_TARGETS];
+  bit         result_offered [MAX_TARGETS];
 
   // REGISTER MODEL
   logic [31:0] register_value [14];
@@ -402,8 +439,18 @@ module uakari_rpn_tb;
     event_cut[b] = 1'b0;
   endfunction
 
+  function automatic bit clip_possible(int b, longint t);
+    foreach (span_bit[i])
+      if (span_bit[i] == b && span_from[i] <= t && span_by[i] >= epoch_possible
+          && (span_by[i] >= clear_cycle[b] || t <= clear_cycle[b]))
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   function automatic bit bit_possible(int b, longint t);
     longint e = event_cycle[b];
+    if (b >= KERNEL_CLIP)
+      return clip_possible(b, t);
     if (e < epoch_possible || e > t)
       return 1'b0;
     return (e + EVENT_LATENCY >= clear_cycle[b]) || (t <= clear_cycle[b]);
@@ -411,16 +458,54 @@ module uakari_rpn_tb;
 
   function automatic bit bit_certain(int b, longint t);
     longint e = event_cycle[b];
+    if (b >= KERNEL_CLIP)
+      return t > clip_certain_at[b];
     if (e < epoch_certain || e <= clear_cycle[b] || t <= e + EVENT_LATENCY)
       return 1'b0;
     return !event_cut[b];
   endfunction
 
-  function automatic void reset_irq_model(longint when);
-    for (int b = 0; b < 5; b++) begin
-      event_cycle[b] = -NEVER;
-      clear_cycle[b] = when;
+  // A clip from cycle `from` on is surely taken if it comes after the last
+  // clear and after the start of the register-reset window.
+  function automatic void clip_sure(int b, longint from, longint by);
+    longint after = (clear_cycle[b] > epoch_certain - 1) ? clear_cycle[b] : epoch_certain - 1;
+    if (from > after && by < clip_certain_at[b])
+      clip_certain_at[b] = by;
+  endfunction
+
+  function automatic int open_span(int b, longint from);
+    span_bit.push_back(b);
+    span_from.push_back(from);
+    span_by.push_back(NEVER);
+    return span_bit.size() - 1;
+  endfunction
+
+  function automatic void clear_clip_progress();
+    for (int i = 0; i < MAX_TARGETS; i++) begin
+      kernel_span[i] = -1;
+      kernel_latest_end[i] = -NEVER;
+      result_span[i] = -1;
+      clip_beats_left[i] = target_clip_beats[i];
+      weights_done_cycle[i] = NEVER;
+      result_offered[i] = 1'b0;
     end
+  endfunction
+
+  // Every kernel byte of a target is written before its first result beat is offered.
+  function automatic void kernel_clips_closed(int target, longint when);
+    if (kernel_span[target] < 0)
+      return;
+    span_by[kernel_span[target]] = when;
+    clip_sure(KERNEL_CLIP, kernel_latest_end[target], when);
+  endfunction
+
+  function automatic void reset_irq_model(longint when);
+    for (int b = 0; b < 7; b++)
+      clear_cycle[b] = when;
+    for (int b = 0; b < 5; b++)
+      event_cycle[b] = -NEVER;
+    clip_certain_at[KERNEL_CLIP] = NEVER;
+    clip_certain_at[RESULT_CLIP] = NEVER;
     enable_before = enable_now;
     enable_now = '0;
     enable_cycle = when;
@@ -431,14 +516,14 @@ module uakari_rpn_tb;
   function automatic void check_irq();
     bit may = 1'b0;
     bit must = 1'b0;
-    for (int b = 0; b < 5; b++) begin
+    for (int b = 0; b < 7; b++) begin
       bit enable_may = enable_now[b] || (cycle <= enable_cycle + IRQ_LAG && enable_before[b]);
       bit enable_must = enable_now[b] && cycle > enable_cycle + IRQ_LAG;
-      bit status_may = bit_possible(b, cycle)
-                    || (cycle <= clear_cycle[b] + IRQ_LAG && bit_possible(b, clear_cycle[b]));
-      bit status_must = bit_certain(b, cycle - IRQ_LAG);
-      may |= enable_may && status_may;
-      must |= enable_must && status_must;
+      if (enable_may && (bit_possible(b, cycle)
+                         || (cycle <= clear_cycle[b] + IRQ_LAG && bit_possible(b, clear_cycle[b]))))
+        may = 1'b1;
+      if (enable_must && bit_certain(b, cycle - IRQ_LAG))
+        must = 1'b1;
     end
     if (irq && !may)
       fail("irq is high with no enabled IRQ_STATUS bit that can be set");
@@ -529,8 +614,8 @@ module uakari_rpn_tb;
         end
       end
       4: begin
-        care = 32'hFFFF_FFE0;
-        for (int b = 0; b < 5; b++) begin
+        care = 32'hFFFF_FF80;
+        for (int b = 0; b < 7; b++) begin
           if (bit_certain(b, t)) begin
             care[b] = 1'b1;
             value[b] = 1'b1;
@@ -599,15 +684,18 @@ module uakari_rpn_tb;
         if (strb[0] && data[0])
           start_effect(ticket, when);
       4:
-        for (int b = 0; b < 5; b++)
-          if (strb[0] && data[b])
+        for (int b = 0; b < 7; b++)
+          if (strb[0] && data[b]) begin
             clear_cycle[b] = when;
+            if (b >= KERNEL_CLIP)
+              clip_certain_at[b] = NEVER;
+          end
       5: begin
         enable_before = enable_now;
         if (strb[0])
-          enable_now = data[4:0];
+          enable_now = data[6:0];
         enable_cycle = when;
-        register_value[5] = {27'd0, enable_now};
+        register_value[5] = {25'd0, enable_now};
       end
       6:
         if (strb[0])
@@ -872,6 +960,18 @@ module uakari_rpn_tb;
     if (position == 0)
       first_template_cycle = when;
     dma_last_accept = when;
+
+    // Clip spans
+    if (dma_group_clip[position]) begin
+      if (kernel_span[target] < 0)
+        kernel_span[target] = open_span(KERNEL_CLIP, when);
+      kernel_latest_end[target] = when;
+    end
+    if (offset == dma_target_beats - 1) begin
+      weights_done_cycle[target] = when;
+      if (target_result_clips[target] > 0)
+        result_span[target] = open_span(RESULT_CLIP, when + RESULT_CYCLES * target_first_clip_walk[target]);
+    end
   endfunction
 
   function automatic void step_dma();
@@ -954,6 +1054,13 @@ module uakari_rpn_tb;
       if (target == 0)
         first_result_ns = $realtime;
     end
+    if (result_clip_beat[result_position] && weights_done_cycle[target] != NEVER) begin
+      clip_sure(RESULT_CLIP, weights_done_cycle[target] + RESULT_CYCLES * result_clip_walk[result_position],
+                when + EVENT_LATENCY);
+      clip_beats_left[target]--;
+      if (clip_beats_left[target] == 0 && result_span[target] >= 0)
+        span_by[result_span[target]] = when + EVENT_LATENCY;
+    end
     result_count[target]++;
     result_position++;
     last_result_cycle = when;
@@ -977,6 +1084,11 @@ module uakari_rpn_tb;
     if (res_tvalid && result_beats.size() == 0)
       fail($sformatf("res_tvalid is high with no result beat expected: %020h, last beat accepted at cycle %0d",
                      beat, last_result_cycle));
+    if (res_tvalid && result_beats.size() != 0 && result_position % result_target_beats == 0
+        && !result_offered[result_position / result_target_beats]) begin
+      result_offered[result_position / result_target_beats] = 1'b1;
+      kernel_clips_closed(result_position / result_target_beats, cycle);
+    end
     if (result_position >= result_stop_at) begin
       res_tready = 1'b0;
     end else if (stall_left > 0) begin
@@ -1104,6 +1216,13 @@ module uakari_rpn_tb;
       for (int b = 0; b < 5; b++)
         if (event_cycle[b] + EVENT_LATENCY >= cycle)
           event_cut[b] = 1'b1;
+      for (int b = KERNEL_CLIP; b <= RESULT_CLIP; b++)
+        if (clip_certain_at[b] >= cycle)
+          clip_certain_at[b] = NEVER;
+      foreach (span_by[i])
+        if (span_by[i] > cycle + CLIP_DROP)
+          span_by[i] = cycle + CLIP_DROP;
+      clear_clip_progress();
       stream_open = 1'b0;
       list_running = 1'b0;
       list_stop_cycle = cycle;
@@ -1274,7 +1393,7 @@ module uakari_rpn_tb;
     read_value(ADDR_IRQ_STATUS, status);
     read_value(ADDR_IRQ_ENABLE, enable);
     wait_cycles(IRQ_LAG);
-    if (irq_seen != |(status[4:0] & enable[4:0]))
+    if (irq_seen != |(status[6:0] & enable[6:0]))
       fail("irq does not equal IRQ_STATUS AND IRQ_ENABLE");
   endtask
 
@@ -1341,14 +1460,17 @@ module uakari_rpn_tb;
   int isr_target_done = 0;
   int isr_list_done = 0;
   int isr_errors_seen = 0;
+  bit isr_busy = 1'b0;
 
   initial begin
     logic [31:0] status;
     logic [31:0] progress;
+    logic [1:0] clips;
     bit dropped;
     forever begin
       while (!(isr_enable && irq_seen))
         @(irq_change);
+      isr_busy = 1'b1;
       read_reg(ADDR_IRQ_STATUS, status, dropped);
       if (!dropped) begin
         isr_list_done += int'(status[LIST_DONE]);
@@ -1358,10 +1480,12 @@ module uakari_rpn_tb;
           fail("LIST_DONE set without TARGET_DONE");
         if (status[TARGET_DONE])
           read_reg(ADDR_STATUS, progress, dropped);
-        if (status[4:0] != 0)
-          write_reg(ADDR_IRQ_STATUS, {27'd0, status[4:0]});
+        clips = status[RESULT_CLIP:KERNEL_CLIP] & enable_now[RESULT_CLIP:KERNEL_CLIP];
+        if (status[4:0] != 0 || clips != 0)
+          write_reg(ADDR_IRQ_STATUS, {25'd0, clips, status[4:0]});
       end
       wait_cycles(IRQ_LAG + 4);
+      isr_busy = 1'b0;
     end
   end
 
@@ -1388,6 +1512,15 @@ module uakari_rpn_tb;
     search_flags.delete();
     result_beats.delete();
     list_results.delete();
+    dma_group_clip.delete();
+    result_clip_beat.delete();
+    result_clip_walk.delete();
+    for (int i = 0; i < MAX_TARGETS; i++) begin
+      target_kernel_clips[i] = 0;
+      target_result_clips[i] = 0;
+      target_clip_beats[i] = 0;
+    end
+    clear_clip_progress();
     result_position = 0;
     first_beats_checked = 0;
     if (int'(list_count_value) != count)
@@ -1404,12 +1537,26 @@ module uakari_rpn_tb;
     fill_search(seed_search);
     generate_kernels(list_kernels, list_kg_scale);
     correlate(list_kernels, list_cls_scale, list_box_scale);
+    target_kernel_clips[index] = kernel_clip_count;
+    target_result_clips[index] = result_clip_count;
     for (int b = 0; b < TEMPLATE_BEATS; b++) begin
       logic [127:0] beat;
       for (int i = 0; i < 16; i++)
         beat[8 * i +: 8] = template_data[16 * b + i][7:0];
       dma_beats.push_back(beat);
       dma_flags.push_back(b == TEMPLATE_BEATS - 1);
+      dma_group_clip.push_back(1'b0);
+    end
+
+    // Last weight beat of each group of N channels, in stream order
+    for (int b = 0; b < weight_beats; b++) begin
+      bit clipped = 1'b0;
+      if ((b + 1) % (36 * kg_channels) == 0) begin
+        int group = 64 * list_kernels / kg_channels - 1 - b / (36 * kg_channels);
+        for (int n = 0; n < kg_channels; n++)
+          clipped |= channel_clipped[group * kg_channels + n];
+      end
+      dma_group_clip.push_back(clipped);
     end
 
     // Weight packet in stream order
@@ -1451,9 +1598,28 @@ module uakari_rpn_tb;
       search_flags.push_back(b == SEARCH_BEATS - 1);
     end
     for (int b = 0; b < result_target_beats; b++) begin
+      int line = b / 5;
+      int y = line / list_kernels;
+      int k = line % list_kernels;
+      int walk = -1;
       result_beats.push_back({slot, result_beat(b, list_kernels)});
       list_results.push_back({slot, result_beat(b, list_kernels)});
+      for (int e = 3; e >= 0; e--) begin
+        int x = 4 * (b % 5) + e;
+        if (x < OUTPUT_SIZE && result_clipped[OUTPUTS * k + OUTPUT_SIZE * y + x])
+          walk = OUTPUT_SIZE * line + x;
+      end
+      result_clip_beat.push_back(walk >= 0);
+      result_clip_walk.push_back(walk);
+      if (walk >= 0) begin
+        if (target_clip_beats[index] == 0) begin
+          target_first_clip_walk[index] = walk;
+          target_first_clip_beat[index] = b;
+        end
+        target_clip_beats[index]++;
+      end
     end
+    clip_beats_left[index] = target_clip_beats[index];
   endfunction
 
   function automatic int unsigned nonzero_seed();
@@ -1507,6 +1673,7 @@ module uakari_rpn_tb;
     result_beats = list_results;
     result_position = 0;
     first_beats_checked = 0;
+    clear_clip_progress();
     release_sources();
   endtask
 
@@ -1674,6 +1841,7 @@ module uakari_rpn_tb;
     end
     clear_irq(5'b00010, 1'b0, what);
     expect_irq_status(5'b00000, what);
+    write_reg(ADDR_IRQ_STATUS, 32'h60);
   endtask
 
   task automatic test_list();
@@ -1787,9 +1955,11 @@ module uakari_rpn_tb;
     traffic_busy = 1'b0;
   endtask
 
+  // The clip bits are enabled too, so that irq shows each clip bit set by its
+  // bound while the streams are held back.
   task automatic test_backpressure();
     power_up(10);
-    write_reg(ADDR_IRQ_ENABLE, 32'h1F);
+    write_reg(ADDR_IRQ_ENABLE, 32'h7F);
     isr_enable = 1'b1;
     dma_gap_percent = 40;
     search_gap_percent = 40;
@@ -2001,6 +2171,167 @@ module uakari_rpn_tb;
     wait_cycles(EVENT_LATENCY + 8);
     check_register(ADDR_STATUS);
     check_all_registers();
+    test_kernel_clip();
+  endtask
+
+  // KERNEL_CLIP AGAINST W1C, ENABLE AND THE RESETS
+  // The target clips one kernel byte, in the group that is written first, so
+  // the bit is set once and at the same cycle after every core reset and start.
+  // It has two anchors, so that the byte lies in kernel 11, on output channel
+  // 766, whose number has bit 9 set.
+  longint clip_set_after = 0;             // from the START handshake to the set
+  longint read_lag = 0;                   // from a change of IRQ_STATUS to the first read response that shows it
+  longint write_lead = 0;                 // from posting a write to its response
+
+  task automatic wait_until(longint when);
+    while (cycle < when)
+      @(tick);
+  endtask
+
+  task automatic restart_clip_target(output longint held);
+    int ticket;
+    int slot;
+    core_reset(8);
+    write_reg(ADDR_IRQ_STATUS, 32'h20);
+    reload_list();
+    ticket = write_post(ADDR_CTRL, 32'h1);
+    slot = ticket % 256;
+    write_wait(ticket);
+    held = (write_aw_cycle[slot] > write_w_cycle[slot]) ? write_aw_cycle[slot] : write_w_cycle[slot];
+    if (!list_running)
+      fail("START was not taken");
+  endtask
+
+  // Reads IRQ_STATUS once a reg_clk cycle until KERNEL_CLIP reads `wanted`,
+  // and gives the response edge of that read.
+  task automatic poll_kernel_clip(bit wanted, longint deadline, output longint first);
+    int pending [$];
+    longint previous = -NEVER;
+    first = NEVER;
+    for (int k = 0; k < 6; k++)
+      pending.push_back(read_post(ADDR_IRQ_STATUS));
+    while (pending.size() > 0) begin
+      int ticket = pending.pop_front();
+      read_wait(ticket);
+      if (first == NEVER) begin
+        if (read_data[ticket % 256][KERNEL_CLIP] == wanted) begin
+          first = read_rise_cycle[ticket % 256];
+        end else begin
+          previous = read_rise_cycle[ticket % 256];
+          if (cycle < deadline)
+            pending.push_back(read_post(ADDR_IRQ_STATUS));
+        end
+      end
+    end
+    if (first == NEVER)
+      fail($sformatf("KERNEL_CLIP did not read %0d by cycle %0d", wanted, deadline));
+    else if (first != previous + 2)
+      fail("bench: IRQ_STATUS reads were not one a reg_clk cycle");
+  endtask
+
+  task automatic expect_kernel_clip(bit expected, string what);
+    logic [31:0] status;
+    read_value(ADDR_IRQ_STATUS, status);
+    if (status[KERNEL_CLIP] != expected)
+      fail($sformatf("%s: KERNEL_CLIP reads %0d, expected %0d", what, status[KERNEL_CLIP], expected));
+  endtask
+
+  task automatic test_kernel_clip();
+    longint held;
+    longint first;
+    int ticket;
+    bit [2:0] swept = '0;
+    hold_sources();
+    list_begin(1, 2, 1, 32'h0000_000C, 32'h0, 32'h0008_1062, 32'h0000_2EE0, 32'h0001_5DC0);
+    list_add_target(0, 32'hF1DC_1699, 32'hBD22_73C3, 32'h0BAD_5EED);
+    write_config();
+    release_sources();
+    foreach (dma_group_clip[b])
+      if (dma_group_clip[b] != (b == TEMPLATE_BEATS + 36 * kg_channels - 1))
+        fail($sformatf("bench: the clip target's kernel groups clip at beat %0d", b));
+    write_reg(ADDR_IRQ_ENABLE, 32'h0);
+    write_reg(ADDR_IRQ_STATUS, 32'h7F);
+
+    // Set cycle
+    // The read lag comes from a W1C, whose cycle the bench knows, read the same way.
+    restart_clip_target(held);
+    poll_kernel_clip(1'b1, held + 4000, first);
+    if (first == NEVER)
+      return;
+    wait_cycles(5);
+    begin
+      longint posted = cycle;
+      longint cleared;
+      ticket = write_post(ADDR_IRQ_STATUS, 32'h20);
+      poll_kernel_clip(1'b0, cycle + 200, cleared);
+      write_wait(ticket);
+      write_lead = write_rise_cycle[ticket % 256] - posted;
+      read_lag = cleared - write_rise_cycle[ticket % 256];
+    end
+    clip_set_after = first - read_lag - held;
+    $display("KERNEL_CLIP set %0d cycles after the START handshake, reads show it %0d cycles later",
+             clip_set_after, read_lag);
+
+    // W1C around the set
+    // A clear before or in the cycle of the set leaves the bit set, a later one
+    // removes it, and no other clip follows.
+    for (int d = -4; d <= 4; d += 2) begin
+      longint rise;
+      restart_clip_target(held);
+      wait_until(held + clip_set_after + d - write_lead);
+      ticket = write_post(ADDR_IRQ_STATUS, 32'h20);
+      write_wait(ticket);
+      rise = write_rise_cycle[ticket % 256] - held - clip_set_after;
+      wait_until(held + clip_set_after + EVENT_LATENCY);
+      expect_kernel_clip(rise <= 0, $sformatf("W1C %0d cycles from the set", rise));
+      if (rise >= -2 && rise <= 2)
+        swept[(rise + 2) / 2] = 1'b1;
+
+      // Enables, and a core reset with the bit set and enabled
+      if (rise == 0) begin
+        write_reg(ADDR_IRQ_ENABLE, 32'h5F);
+        wait_cycles(IRQ_LAG + 2);
+        if (irq_seen)
+          fail("irq high with KERNEL_CLIP set and not enabled");
+        write_reg(ADDR_IRQ_ENABLE, 32'h20);
+        wait_irq(1'b1, cycle + IRQ_LAG + 2, "KERNEL_CLIP set and enabled");
+        core_reset(8);
+        if (!irq_seen)
+          fail("irq low after a core reset with KERNEL_CLIP set and enabled");
+        expect_kernel_clip(1'b1, "after a core reset");
+        write_reg(ADDR_IRQ_STATUS, 32'h20);
+        wait_cycles(IRQ_LAG + 2);
+        if (irq_seen)
+          fail("irq high after KERNEL_CLIP was cleared");
+        write_reg(ADDR_IRQ_ENABLE, 32'h0);
+      end
+    end
+    if (swept != 3'b111)
+      fail("bench: the W1C sweep missed a cycle next to the KERNEL_CLIP set");
+
+    // Register reset ending just after the set, and one ending early enough
+    // that the clip comes from the second clk edge after the release
+    for (int k = 0; k < 2; k++) begin
+      longint release_at;
+      restart_clip_target(held);
+      release_at = held + clip_set_after + ((k == 0) ? 2 : -EVENT_LATENCY - 2);
+      wait_until(release_at - 10);
+      reg_reset_length = 8;
+      reg_reset_request = 0;
+      while (!reg_rst)
+        @(tick);
+      while (reg_rst)
+        @(tick);
+      if (reg_fall_cycle + 8 != release_at)
+        fail($sformatf("bench: register reset released at %0d, planned %0d", reg_fall_cycle + 8, release_at));
+      wait_until(held + clip_set_after + EVENT_LATENCY + 8);
+      expect_kernel_clip(k == 1, $sformatf("register reset released %0d cycles from the set",
+                                           release_at - held - clip_set_after));
+      write_config();
+    end
+    core_reset(8);
+    write_reg(ADDR_IRQ_STATUS, 32'h7F);
+    check_all_registers();
   endtask
 
   // TEST: CORE RESET ALONE IN MID-TRAFFIC
@@ -2018,6 +2349,12 @@ module uakari_rpn_tb;
         wait_beats(threshold - result_count[0]);
     end
 
+    // Clip bits enabled
+    isr_enable = 1'b0;
+    write_reg(ADDR_IRQ_ENABLE, 32'h7F);
+    if (target_kernel_clips[0] > 0)
+      wait_irq(1'b1, cycle + IRQ_LAG + 2, "KERNEL_CLIP set and enabled");
+
     // Reset in mid-traffic
     begin
       int write_ticket = write_post(ADDR_LIST_SLOT1, 32'h0000_5A5A);
@@ -2028,9 +2365,14 @@ module uakari_rpn_tb;
       if (write_dropped[write_ticket % 256] || read_dropped[read_ticket % 256])
         fail("register access dropped by a core reset");
     end
+    if (target_kernel_clips[0] > 0 && !irq_seen)
+      fail("irq low after a core reset with KERNEL_CLIP set and enabled");
     check_register(ADDR_STATUS);
     check_register(ADDR_LIST_SLOT1);
     check_register(ADDR_IRQ_STATUS);
+    write_reg(ADDR_IRQ_STATUS, 32'h60);
+    write_reg(ADDR_IRQ_ENABLE, 32'h1F);
+    isr_enable = 1'b1;
 
     // Stale beats stay at the sources
     wait_cycles(200);
@@ -2115,6 +2457,7 @@ module uakari_rpn_tb;
     // Reset while results move
     while (result_count[0] < 100)
       wait_beats(100 - result_count[0]);
+    check_register(ADDR_IRQ_STATUS);
     reg_reset(random_range(8, 16), 0);
     write_reg(ADDR_IRQ_ENABLE, 32'h1F);
     check_all_registers();
@@ -2490,6 +2833,12 @@ module uakari_rpn_tb;
       list_add_target(i, case_words[9 + 3 * i], case_words[10 + 3 * i], case_words[11 + 3 * i]);
     if (beats != result_beats.size())
       fail($sformatf("%s: %0d beats in the file, %0d from the bench model", path, beats, result_beats.size()));
+    for (int i = 0; i < targets; i++)
+      if (case_words[header + 3 * beats + 2 * i] != 32'(target_kernel_clips[i])
+          || case_words[header + 3 * beats + 2 * i + 1] != 32'(target_result_clips[i]))
+        fail($sformatf("%s: target %0d clips %0d kernel bytes and %0d results in the file, %0d and %0d in the bench model",
+                       path, i, case_words[header + 3 * beats + 2 * i], case_words[header + 3 * beats + 2 * i + 1],
+                       target_kernel_clips[i], target_result_clips[i]));
     for (int b = 0; b < beats && b < result_beats.size(); b++) begin
       logic [31:0] side = case_words[header + 3 * b + 2];
       logic [76:0] expected = {side[11:8], side[12], side[7:0], case_words[header + 3 * b],
@@ -2502,6 +2851,69 @@ module uakari_rpn_tb;
       result_beats[b] = expected;
     end
     release_sources();
+  endtask
+
+  // Clip bits after each target of a case. Where the targets of a case clip
+  // differently, each bit must follow its own target's clips and reach irq
+  // through its own enable only.
+  task automatic serve_clips(int index, int limit, bit apart);
+    logic [1:0] clips = {target_result_clips[index] > 0, target_kernel_clips[index] > 0};
+    string what = $sformatf("clip bits after target %0d", index);
+    longint deadline = cycle + limit;
+    logic [31:0] status;
+    bit done;
+
+    // Reads at the bounds: KERNEL_CLIP when the first result beat is offered,
+    // RESULT_CLIP just after the first clipped beat was accepted
+    if (apart) begin
+      while (weight_count[index] < dma_target_beats - TEMPLATE_BEATS && cycle < deadline)
+        wait_cycles(256);
+      while (!result_offered[index] && cycle < deadline)
+        @(tick);
+      check_register(ADDR_IRQ_STATUS);
+      if (target_clip_beats[index] > 0) begin
+        int position = index * result_target_beats + target_first_clip_beat[index];
+        while (result_position <= position && cycle < deadline)
+          wait_beats(position + 1 - result_position);
+        wait_until(last_result_cycle + EVENT_LATENCY + 1);
+        check_register(ADDR_IRQ_STATUS);
+      end
+    end
+    wait_target(index, limit, done);
+    if (!done)
+      return;
+    wait_cycles(EVENT_LATENCY + IRQ_LAG + 40);
+    deadline = cycle + 400;
+    while ((irq_seen || isr_busy) && cycle < deadline)
+      @(tick);
+    if (!apart) begin
+      check_register(ADDR_IRQ_STATUS);
+      write_reg(ADDR_IRQ_STATUS, 32'h60);
+      check_register(ADDR_IRQ_STATUS);
+      return;
+    end
+    isr_enable = 1'b0;
+    read_value(ADDR_IRQ_STATUS, status);
+    if (status[RESULT_CLIP:KERNEL_CLIP] != clips)
+      fail($sformatf("%s: RESULT_CLIP and KERNEL_CLIP read %b, expected %b", what, status[RESULT_CLIP:KERNEL_CLIP],
+                     clips));
+    write_reg(ADDR_IRQ_ENABLE, {25'd0, ~clips, 5'h1F});
+    wait_cycles(IRQ_LAG + 2);
+    if (irq_seen)
+      fail($sformatf("%s: irq high with only the clear clip bits enabled", what));
+    if (clips != 0) begin
+      write_reg(ADDR_IRQ_ENABLE, {25'd0, clips, 5'h1F});
+      wait_irq(1'b1, cycle + IRQ_LAG + 2, what);
+      write_reg(ADDR_IRQ_STATUS, {25'd0, clips, 5'h0});
+      wait_cycles(IRQ_LAG + 2);
+      if (irq_seen)
+        fail($sformatf("%s: irq high after the clip bits were cleared", what));
+      read_value(ADDR_IRQ_STATUS, status);
+      if (status[RESULT_CLIP:KERNEL_CLIP] != 2'b00)
+        fail($sformatf("%s: clip bits read %b after W1C", what, status[RESULT_CLIP:KERNEL_CLIP]));
+    end
+    write_reg(ADDR_IRQ_ENABLE, 32'h1F);
+    isr_enable = 1'b1;
   endtask
 
   // Each case after the first has its registers written while the case before
@@ -2533,9 +2945,12 @@ module uakari_rpn_tb;
 
     foreach (list[i]) begin
       int limit;
+      bit apart = 1'b0;
       if (targets == 0)
         break;
       load_case(list[i], targets);
+      for (int t = 0; t < targets; t++)
+        apart |= target_kernel_clips[t] == 0 || target_result_clips[t] == 0;
       start_list();
       limit = targets * list_kernels * 50000 + 100000;
 
@@ -2551,6 +2966,8 @@ module uakari_rpn_tb;
         end
       end
 
+      for (int t = 0; t < list_count - int'(i == list.size() - 1); t++)
+        serve_clips(t, limit, apart);
       if (i == list.size() - 1)
         end_list(limit, list[i]);
       else
@@ -2571,11 +2988,22 @@ module uakari_rpn_tb;
     random_state = xorshift(seed * 32'h2545_F491 + 32'h1);
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
+    for (int b = 0; b < 7; b++)
+      clear_cycle[b] = -NEVER;
     for (int b = 0; b < 5; b++) begin
       event_cycle[b] = -NEVER;
-      clear_cycle[b] = -NEVER;
       event_cut[b] = 1'b0;
     end
+    clip_certain_at[KERNEL_CLIP] = NEVER;
+    clip_certain_at[RESULT_CLIP] = NEVER;
+    for (int i = 0; i < MAX_TARGETS; i++) begin
+      target_kernel_clips[i] = 0;
+      target_result_clips[i] = 0;
+      target_clip_beats[i] = 0;
+      target_first_clip_walk[i] = 0;
+      target_first_clip_beat[i] = 0;
+    end
+    clear_clip_progress();
     clear_progress();
     reset_registers();
     case (test_name)
@@ -2588,7 +3016,7 @@ module uakari_rpn_tb;
       "reset_min":    watchdog = 1500000;
       "tlast":        watchdog = 400000;
       "bist":         watchdog = 80000;
-      "cases":        watchdog = 1800000;
+      "cases":        watchdog = 2600000;
       default: ;
     endcase
     void'($value$plusargs("watchdog=%d", watchdog));

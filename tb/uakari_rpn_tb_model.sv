@@ -22,6 +22,12 @@ package uakari_rpn_tb_model;
   int unsigned filter_offset [FILTER_BYTES];                  // template offset of (c, dy, dx)
   int unsigned window_offset [KERNEL_BYTES];                  // search offset of (t, j)
 
+  // Clips of the last target, a value whose rounded value lies outside the range
+  bit          channel_clipped [MAX_KERNELS * CHANNELS];       // output channel o has a clipped byte
+  bit          result_clipped [MAX_KERNELS * OUTPUTS];        // at 361k + 19y + x
+  int          kernel_clip_count = 0;
+  int          result_clip_count = 0;
+
   // XORSHIFT32
   function automatic int unsigned xorshift(int unsigned state);
     state = state ^ (state << 13);
@@ -59,11 +65,14 @@ package uakari_rpn_tb_model;
   endfunction
 
   // REQUANTIZER
-  function automatic int requantize(int value, int unsigned scale, int low, int high);
+  function automatic longint round_scaled(int value, int unsigned scale);
     longint mult = longint'(scale & 32'hFFFF);
     int shift = int'((scale >> 16) & 32'hF);
     longint rounded = longint'(value) * mult + (64'sd1 <<< (15 + shift));
-    longint shifted = rounded >>> (16 + shift);
+    return rounded >>> (16 + shift);
+  endfunction
+
+  function automatic int clamp(longint shifted, int low, int high);
     if (shifted < longint'(low))
       return low;
     if (shifted > longint'(high))
@@ -92,21 +101,30 @@ package uakari_rpn_tb_model;
   // Loops run over flat indices so that the simulator does not unroll them.
   function automatic void generate_kernels(int kernels, int unsigned kg_scale);
     fill_offsets();
+    kernel_clip_count = 0;
+    for (int o = 0; o < kernels * CHANNELS; o++)
+      channel_clipped[o] = 1'b0;
     for (int unsigned n = 0; n < kernels * CHANNELS * 16; n++) begin
       int unsigned o = n >> 4;
       int unsigned base = 6 * ((n >> 2) & 3) + (n & 3);
       int unsigned weights = FILTER_BYTES * o;
       int unsigned sum = 0;
+      longint rounded;
       for (int unsigned i = 0; i < FILTER_BYTES; i++)
         sum += template_data[base + filter_offset[i]] * weight_data[weights + i];
-      kernel_data[KERNEL_BYTES * (o >> 6) + CHANNELS * (n & 15) + (o & 63)] =
-        extend(requantize(int'(sum), kg_scale, -128, 127));
+      rounded = round_scaled(int'(sum), kg_scale);
+      kernel_data[KERNEL_BYTES * (o >> 6) + CHANNELS * (n & 15) + (o & 63)] = extend(clamp(rounded, -128, 127));
+      if (rounded < -128 || rounded > 127) begin
+        channel_clipped[o] = 1'b1;
+        kernel_clip_count++;
+      end
     end
   endfunction
 
   // CORRELATION
   function automatic void correlate(int kernels, int unsigned cls_scale, int unsigned box_scale);
     fill_offsets();
+    result_clip_count = 0;
     for (int k = 0; k < kernels; k++) begin
       int unsigned scale = (k % 6 < 2) ? cls_scale : box_scale;
       for (int unsigned p = 0; p < OUTPUTS; p++) begin
@@ -115,9 +133,14 @@ package uakari_rpn_tb_model;
         int unsigned kernel_base = KERNEL_BYTES * k;
         int unsigned search_base = 1408 * y + CHANNELS * x;
         int unsigned sum = 0;
+        longint rounded;
         for (int unsigned i = 0; i < KERNEL_BYTES; i++)
           sum += kernel_data[kernel_base + i] * search_data[search_base + window_offset[i]];
-        result_values[OUTPUTS * k + p] = requantize(int'(sum), scale, -32768, 32767);
+        rounded = round_scaled(int'(sum), scale);
+        result_values[OUTPUTS * k + p] = clamp(rounded, -32768, 32767);
+        result_clipped[OUTPUTS * k + p] = rounded < -32768 || rounded > 32767;
+        if (result_clipped[OUTPUTS * k + p])
+          result_clip_count++;
       end
     end
   endfunction
