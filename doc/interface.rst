@@ -438,21 +438,34 @@ Resets assert and release on clk edges after two synchronizer stages.
      - unchanged
    * - csr_awready, csr_wready, csr_arready
      - unchanged
-     - low from the first reg_clk edge that sees the synchronized reset until
-       the first reg_clk edge after its release. A beat handed over at the
-       edge where the reset takes effect is dropped
+     - low from edge E1 until the first reg_clk edge after the release, so no
+       request is handed over while the register logic is in reset. A request
+       handed over up to E1 is served as without the reset
    * - csr_bvalid, csr_rvalid
      - unchanged
-     - low from the next reg_clk edge. A response that was offered is withdrawn
+     - low from edge E3. A response that is not accepted by E3 is withdrawn
    * - irq
      - unchanged
-     - low from the next reg_clk edge
+     - low from edge E3
    * - mbist_done, mbist_fail
      - low
      - unchanged
    * - reg_clk_phase
      - keeps toggling
      - keeps toggling
+
+For the register reset, E1 is the first reg_clk edge that sees the
+synchronized reset, which is F + 2 or F + 3, where F is the first clk edge at
+which ``reg_rst_n`` is sampled low. The readys fall at E1, and the register
+logic takes the reset two reg_clk edges later, at E3 (F + 6 or F + 7): the
+registers return to their reset values, IRQ_STATUS and ``irq`` clear, and the
+channels return to idle. A read or write handed over at E1 or before is
+served as without the reset, so its response rises by E2 and a master that
+accepts it at once does so by E3. A write takes effect at E2 at the latest,
+and E3 then clears it with the other registers. A write whose address was
+handed over by E1 but not its data, or the other way round, is dropped. Both
+resets together act the same way, with reg_clk at the full clk rate from the
+first reg_clk edge that sees both.
 
 A START write to an idle block and a register reset of minimum length meet
 as follows. Edge H is the clk edge at which the later of the AW and W
@@ -472,9 +485,13 @@ handshakes of the write completes, and edge F is the first clk edge at which
        is accepted, and the list runs to its results and done events as after
        any other start.
 
-The response to the START write rises at edge H + 6 and is withdrawn like
-any other response when the reset reaches the register port, so for F up to
-H + 4 the write is not answered.
+The START write is answered OKAY in every row. Its response rises at edge
+H + 2 for F up to H, where the write takes effect while the reset is seen and
+is dropped without START_ERR, at H + 4 for F = H + 1 and H + 2, where rpn_csr
+cancels the start it has not handed over, and at H + 6 from F = H + 3 on.
+Each of these edges lies before E3, so a master that accepts the response at
+once receives it. F earlier than H - 2 leaves no handshake at H, since the
+readys are then low.
 
 The first access after a reset ends may come in the first reg_clk cycle after
 release and is served normally. A stream beat may be offered in the first

@@ -396,7 +396,8 @@ have no reset pin. In test mode the synchronizers are bypassed by the pins.
 
 A reset pin must be held low for at least 8 clk cycles, with clk running.
 That covers the two synchronizer stages, up to two clk cycles until the next
-reg_clk edge, and the one cycle in which the state clears.
+reg_clk edge, and, for the register reset, the two further reg_clk edges
+after which the register logic takes it.
 
 .. list-table::
    :header-rows: 1
@@ -415,11 +416,16 @@ reg_clk edge, and the one cycle in which the state clears.
        is raised. reg_clk keeps running.
    * - reg_rst_n alone
      - Clears the register file to its reset values, drops ``irq`` and
-       returns the AXI4-Lite channels to idle. The ready outputs of the
-       register port are low while the synchronized reset is asserted. A
-       request that was accepted and not yet answered is dropped. A running
-       list goes on, and a done event raised during the reset is dropped. A
-       start that the sequencer has not yet taken is cancelled.
+       returns the AXI4-Lite channels to idle. In rpn_csr the ready flops of
+       the register port clear at the first reg_clk edge that sees the
+       synchronized reset (E1) and stay low while it is asserted. The rest
+       of the register logic takes the reset two reg_clk edges later (E3),
+       from ``rst_seen_q``, two reg_clk flops that follow the synchronized
+       reset, so a request handed over up to E1 is answered by E2 and no
+       request is handed over at an edge at which the register logic is in
+       reset. A response not accepted by E3 is withdrawn. A running list goes
+       on, and a done event raised during the reset is dropped. A start that
+       the sequencer has not yet taken is cancelled.
    * - both
      - Everything above. reg_clk runs at the full clk rate while both are
        asserted and resumes at half rate. reg_clk_phase is high in the first
@@ -438,12 +444,14 @@ and the sequencer drops the ack when it sees the request fall.
 - core reset in any cycle of the hand-over: the sequencer drops the ack and
   the list, and rpn_csr drops ``start_req`` in its next cycle because it sees
   the synchronized core reset. The start is lost.
-- register reset: rpn_csr clears ``start_req`` at the first reg_clk edge
-  that sees the synchronized register reset, and the sequencer takes no
-  request in a clk cycle in which it sees that reset. A start is therefore
-  lost when the reset reaches the sequencer no later than the take.
-  Otherwise the list runs, and only the write response is lost if the reset
-  reaches rpn_csr before it rises.
+- register reset: rpn_csr starts no hand-over from a START write that takes
+  effect while it sees the synchronized register reset, and answers that
+  write at once. It clears ``start_req`` at the first reg_clk edge that sees
+  the reset and answers the write then, and the sequencer takes no request
+  in a clk cycle in which it sees that reset. A start is therefore lost when
+  the reset reaches the sequencer no later than the take. Otherwise the list
+  runs. The write is answered in every case, before the register logic takes
+  the reset.
 
 Counted from the clk edge H at which the START write's address and data are
 both handed over, the hand-over of an idle block takes these edges:
@@ -464,7 +472,8 @@ both handed over, the hand-over of an idle block takes these edges:
 
 A reset pin first sampled low at edge F acts on clk flops at edge F + 2,
 after the two synchronizer stages, and on reg_clk flops at the first reg_clk
-edge from F + 2 on. The take at H + 4 is thus blocked for F up to H + 2. The
+edge from F + 2 on, which for the register reset is E1 for the readys and
+``start_req`` and E3 for the rest. The take at H + 4 is thus blocked for F up to H + 2. The
 interface document states the outcome at the ports (section Resets at the
 ports), and the bench's minimum-length reset run sweeps F over every clk edge
 from H - 6 to H + 8.
