@@ -5,7 +5,9 @@ Uakari-RPN interface
 The block has three AXI4-Stream ports, one AXI4-Lite register port, the
 clock, reset and test pins, and the interrupt. Everything needed to verify the
 block from its ports is given here. Timing budgets count from the mean clock
-arrival at the registers. Every output comes straight from a flop.
+arrival at the registers. Every output comes straight from a flop, except
+``dma_tready``, ``srch_tready`` and ``res_tvalid``, each of which is a flop
+ANDed with the synchronized core reset.
 
 Ports
 =====
@@ -72,7 +74,10 @@ Ports
      - 1
      - static
      - south
-     - 1 runs memory BIST
+     - 1 runs memory BIST. It changes while clk is stopped or the core reset
+       is asserted, because its paths are bounded at 4 ns and not timed to
+       clk. The plan (Memory BIST) gives the reaction to a change with clk
+       running, which the top must then time itself
    * - mbist_done, mbist_fail
      - out
      - 1 each
@@ -223,6 +228,12 @@ IRQ_STATUS.DMA_LAST_ERR or IRQ_STATUS.SRCH_LAST_ERR. So an early TLAST costs
 nothing but the flag, and a late one is taken as the first beat of the next
 packet, with the flag set.
 
+A core reset drops a TLAST-error event that has not reached IRQ_STATUS, so a
+mismatched beat accepted within 32 clk cycles before edge F + 2 may or may not
+set its bit. After a register reset, a mismatched beat accepted before edge R
+is dropped, and one from R + 2 on sets its bit. At R and R + 1 the outcome is
+free. F and R are the first clk edges that sample the reset pin low and high.
+
 Result stream
 -------------
 
@@ -267,7 +278,7 @@ and is answered with ``SLVERR``. Every other access is answered with
    * - 0x004
      - CONFIG
      - RO
-     - N
+     - 0x0000_0CD2 at N = 2, 0x0000_0CD3 at N = 3
      - [1:0] KG_CHANNELS (N), [7:4] macro count minus 1 (13), [12:8] maximum targets (12)
    * - 0x008
      - CTRL
@@ -283,7 +294,7 @@ and is answered with ``SLVERR``. Every other access is answered with
      - IRQ_STATUS
      - W1C
      - 0
-     - [0] LIST_DONE, [1] TARGET_DONE, [2] DMA_LAST_ERR, [3] SRCH_LAST_ERR, [4] START_ERR, [5] KERNEL_CLIP, [6] RESULT_CLIP (bits 5 and 6 from the clip-status ECO release on)
+     - [0] LIST_DONE, [1] TARGET_DONE, [2] DMA_LAST_ERR, [3] SRCH_LAST_ERR, [4] START_ERR, [5] KERNEL_CLIP, [6] RESULT_CLIP
    * - 0x014
      - IRQ_ENABLE
      - RW
@@ -336,6 +347,11 @@ result beat of a target, a mismatched TLAST, a START while busy) sets its
 IRQ_STATUS bit within 32 clk cycles. STATUS.BUSY reads 1 from the response to
 START until the last result beat of the list, and 0 within 32 clk cycles after
 that beat or after a core reset. TARGETS_DONE reads 0 after a core reset.
+STATUS shows the sequencer, which a register reset alone leaves as it is.
+Its fields follow within 32 clk cycles. TARGETS_DONE and the index advance
+after a target's last result beat. For the target shown, the phase is 1 from
+its last template beat and 2 from the end of its kernel generation, which
+lies between its last weight beat and its first result beat.
 Writes to read-only registers are answered with OKAY and have no effect. The last
 target of a list sets TARGET_DONE and LIST_DONE together. The stream sources
 drive TLAST high on the last beat of every packet.
@@ -343,8 +359,8 @@ drive TLAST high on the last beat of every packet.
 Clip status
 -----------
 
-The clip-status ECO release adds two event bits. Releases before it read 0 in
-IRQ_STATUS[6:5] and IRQ_ENABLE[6:5], and writes to them have no effect.
+Two event bits report clips in the requantizers. Releases up to 1.2 read 0 in
+IRQ_STATUS[6:5] and IRQ_ENABLE[6:5], and writes to them have no effect there.
 
 .. list-table::
    :header-rows: 1
@@ -388,17 +404,27 @@ follows bits 0 to 4.
 Requests that meet
 ==================
 
-- A read and a write of one register completing in the same reg_clk cycle:
-  the read returns the value before the write. A write takes effect at the
-  reg_clk edge after both its address and data are held, and its response
-  rises at that edge.
-- While a write response is open, csr_wready is low. Reads can follow at one
-  a reg_clk cycle.
+- A read returns the value that the register holds before the reg_clk edge
+  at which its data appears on csr_rdata. That is the first reg_clk edge
+  after its address handshake at which no earlier read response still waits
+  for csr_rready. A write takes effect at the reg_clk edge after both its
+  address and data are held, and its response rises at that edge.
+- csr_awready and csr_wready are low from the handshake of a write's address
+  and data until the reg_clk edge at which its response is accepted, so the
+  next write is taken from the following reg_clk edge. Reads can follow at
+  one a reg_clk cycle.
 - The write response to CTRL.START is held until the sequencer takes the
-  start, or a core reset cancels it. STATUS.BUSY reads 1 once that response
-  is given. A START while the core reset is asserted is answered OKAY and
-  dropped without START_ERR. A START in bist mode is taken, and the list
-  stalls because the streams are closed.
+  start, or a reset cancels it. STATUS.BUSY reads 1 once that response is
+  given, unless a core or register reset cancelled the start. A START in
+  bist mode is taken, and the list stalls because the streams are closed.
+- A START whose write takes effect at a reg_clk edge from F + 2 to R + 1 of a
+  core reset is answered OKAY and dropped without START_ERR. Up to F + 1 it is
+  handled as without the reset, which then cancels the start or abandons the
+  list. From R + 2 on, it starts a list. The register reset is in the table
+  of Resets at the ports.
+- A START whose write takes effect at or before the first clk edge after the
+  handshake of the list's last result beat sets START_ERR. From the second
+  edge on, it starts a new list.
 - The clamps of ANCHORS and LIST_COUNT apply to the field bits alone
   (``wdata[2:0]`` and ``wdata[3:0]``), which change only with ``wstrb[0]``.
   A write of 8 to ANCHORS therefore stores 1.
@@ -422,7 +448,10 @@ Resets at the ports
 ===================
 
 Each reset pin must be held low for at least 8 clk cycles with clk running.
-Resets assert and release on clk edges after two synchronizer stages.
+Resets assert and release on clk edges after two synchronizer stages. F and R
+are the first clk edges that sample the pin low and high. The core reset
+clears state at edge F + 2. ``dma_tready``, ``srch_tready`` and ``res_tvalid`` are gated by
+the synchronized core reset itself, so they are low after edge F + 1.
 
 .. list-table::
    :header-rows: 1
@@ -431,10 +460,10 @@ Resets assert and release on clk edges after two synchronizer stages.
      - core reset alone
      - register reset alone
    * - dma_tready, srch_tready
-     - low from the second clk edge after the pin falls, until the next start
+     - low after edge F + 1, until the next start
      - unchanged
    * - res_tvalid
-     - low from the second clk edge after the pin falls
+     - low after edge F + 1
      - unchanged
    * - csr_awready, csr_wready, csr_arready
      - unchanged
@@ -448,15 +477,14 @@ Resets assert and release on clk edges after two synchronizer stages.
      - unchanged
      - low from edge E3
    * - mbist_done, mbist_fail
-     - low
+     - low from the third clk edge after the pin falls (F + 2)
      - unchanged
    * - reg_clk_phase
      - keeps toggling
      - keeps toggling
 
 For the register reset, E1 is the first reg_clk edge that sees the
-synchronized reset, which is F + 2 or F + 3, where F is the first clk edge at
-which ``reg_rst_n`` is sampled low. The readys fall at E1, and the register
+synchronized reset, which is F + 2 or F + 3. The readys fall at E1, and the register
 logic takes the reset two reg_clk edges later, at E3 (F + 6 or F + 7): the
 registers return to their reset values, IRQ_STATUS and ``irq`` clear, and the
 channels return to idle. A read or write handed over at E1 or before is
@@ -469,8 +497,7 @@ first reg_clk edge that sees both.
 
 A START write to an idle block and a register reset of minimum length meet
 as follows. Edge H is the clk edge at which the later of the AW and W
-handshakes of the write completes, and edge F is the first clk edge at which
-``reg_rst_n`` is sampled low.
+handshakes of the write completes.
 
 .. list-table::
    :header-rows: 1

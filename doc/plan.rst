@@ -471,7 +471,9 @@ both handed over, the hand-over of an idle block takes these edges:
      - rpn_csr sees the ack, answers the write and drops ``start_req``
 
 A reset pin first sampled low at edge F acts on clk flops at edge F + 2,
-after the two synchronizer stages, and on reg_clk flops at the first reg_clk
+after the two synchronizer stages. ``dma_tready``, ``srch_tready`` and
+``res_tvalid`` are ANDed with the synchronized core reset, so they are low
+after edge F + 1 already. The reset acts on reg_clk flops at the first reg_clk
 edge from F + 2 on, which for the register reset is E1 for the readys and
 ``start_req`` and E3 for the rest. The take at H + 4 is thus blocked for F up to H + 2. The
 interface document states the outcome at the ports (section Resets at the
@@ -491,10 +493,8 @@ raises the ack.
 Clip events
 -----------
 
-The clip-status ECO release adds KERNEL_CLIP and RESULT_CLIP to IRQ_STATUS
-(interface, section Clip status). The change is made as a functional ECO on
-the routed database of the release before it, so it keeps to a few flops
-beside logic that already has the data:
+KERNEL_CLIP and RESULT_CLIP in IRQ_STATUS (interface, section Clip status)
+come from a few flops beside logic that already has the data:
 
 - rpn_kg_requant sets ``kernel_clip`` (a clk flop) for one cycle, the cycle
   in which ``ks_wr_en`` writes a word that holds a byte whose rounded value
@@ -520,9 +520,8 @@ beside logic that already has the data:
 - rpn_csr widens IRQ_STATUS and IRQ_ENABLE to seven bits. ``irq`` and the
   read data take the new bits.
 
-The error-event channel is left as it is, so that the ECO changes the input
-logic of only ``irq`` and the two read-data bits among the existing flops. A
-clip reaches IRQ_STATUS 2 or 3 clk cycles after it leaves its requantizer
+The clip channel is separate from the error-event channel, which keeps its
+own timing. A clip reaches IRQ_STATUS 2 or 3 clk cycles after it leaves its requantizer
 when the channel is idle (pend, request, and the next reg_clk edge), and 6
 cycles when it just misses an open hand-over. ``irq`` is computed from the
 next state of IRQ_STATUS and IRQ_ENABLE, so it rises at the same reg_clk edge.
@@ -616,8 +615,11 @@ rises at the 5,131st clk edge after the core reset pin is released.
 also shows. If ``mbist_mode`` falls during a run, the macros are released in
 the next cycle and ``mbist_done`` stays low. A later rise starts a new run
 and keeps the fail bits. After a completed run the controller waits for a
-core reset. Both are cleared by the core reset.
-The stream readys are low while ``mbist_mode`` is 1.
+core reset. ``mbist_done``, ``mbist_fail`` and the fail bits stay until a core
+reset, also when ``mbist_mode`` falls.
+``dma_tready`` and ``srch_tready`` are low from the first clk edge that
+samples ``mbist_mode`` high. ``mbist_done`` rises at the 5,128th clk edge
+after that edge when the core reset is released.
 
 Floorplan
 =========
