@@ -382,22 +382,33 @@ ir-maps: macro-liberty $(IR_ODB) scan-shift mode-activity
 	$(PYTHON) scripts/ir_report.py --maps $(POWER_DIR)/maps --modes $(IR_MODES) --supply 0.63 --scale 1.25 --limit 3
 
 # FULL SIGN-OFF
-# Rebuilds the block to GDS and its views, runs every sign-off check, then the project's own
-# checks. Every step runs, and the last line counts them. SIGNOFF_FLAGS=--record renews
-# runs/signoff.csv.
+# Rebuilds the block to GDS and its views, then runs the sign-off command and the project's own
+# checks side by side, in two lanes. Every step runs, and the last line counts them.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_OUT   = build/signoff/full
 SIGNOFF_FLAGS ?=
 OWN_CHECKS  = check-floorplan-final scan-shift scan-selftest reset-check reset-selftest report-clock check-cells clock-selftest ir-maps \
   check-views views-selftest mode-selftest eco-report eco-selftest
-signoff: views
-	@passed=0; failed=0; \
-	for step in signoff-run $(OWN_CHECKS); do \
+LANE_DIR    = build/signoff/lanes
+.PHONY: signoff-lane-command signoff-lane-own
+signoff-lane-command signoff-lane-own:
+	@mkdir -p $(LANE_DIR); rm -f $(LANE_DIR)/$@.count; passed=0; failed=0; \
+	for step in $(if $(filter signoff-lane-command,$@),signoff-run,$(OWN_CHECKS)); do \
 	  echo "== $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "step failed: $$step"; fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	done > $(LANE_DIR)/$@.log 2>&1; \
+	echo "$$passed $$failed" > $(LANE_DIR)/$@.count
+
+signoff: views macro-liberty
+	@rm -f $(LANE_DIR)/signoff-lane-command.count $(LANE_DIR)/signoff-lane-own.count
+	-@$(MAKE) --no-print-directory -j2 signoff-lane-command signoff-lane-own
+	@cat $(LANE_DIR)/signoff-lane-command.log $(LANE_DIR)/signoff-lane-own.log; \
+	test -f $(LANE_DIR)/signoff-lane-command.count && test -f $(LANE_DIR)/signoff-lane-own.count || { echo "a sign-off lane did not finish"; exit 1; }; \
+	read command_passed command_failed < $(LANE_DIR)/signoff-lane-command.count; \
+	read own_passed own_failed < $(LANE_DIR)/signoff-lane-own.count; \
+	echo "$$((command_passed + own_passed)) passed, $$((command_failed + own_failed)) failed"; \
+	test $$((command_failed + own_failed)) -eq 0
 
 signoff-run: $(RESULTS)/6_final.gds macro-liberty
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
