@@ -233,8 +233,11 @@ when it takes a start.
 Hand-over signals: ``start_req`` (reg_clk flop) and ``start_ack`` (clk
 flop); ``done_req``, ``done_kind[1:0]`` (bit 0 target done, bit 1 list done)
 and ``done_ack``; error pulses are held in ``err_req[1:0]`` (DMA_LAST_ERR,
-SRCH_LAST_ERR) with ``err_ack`` in the same way. Events that arrive while a
-hand-over is open are merged into it. Status to the
+SRCH_LAST_ERR) with ``err_ack`` in the same way, and clip pulses in
+``clip_req[1:0]`` (KERNEL_CLIP, RESULT_CLIP) with ``clip_ack``. The clip
+pulses come to the sequencer as ``kernel_clip`` from rpn_kg_requant and
+``result_clip`` from rpn_out_requant, one clk cycle each. Events that arrive
+while a hand-over is open are merged into it. Status to the
 register file: ``busy``, ``target_index[3:0]``, ``phase[1:0]``,
 ``targets_done[7:0]``, all clk flops. Both sides see the other domain's
 synchronized reset.

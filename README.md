@@ -83,15 +83,20 @@ Icarus Verilog, and Python 3 with numpy. The ASAP7 kit comes with the flow.
 | `make synth`, `make place`, `make cts`, `make grt`, `make route`, `make final` | flow stages into `build/flow/`, to the GDS at `make final`; `make route` ends with the ECO stage on the routed database (`eco/`); `KG_CHANNELS=3` for the other size |
 | `make views` | the hand-off views in `build/flow/views/`: GDS, LEF, netlist, and SPEF, Liberty and a min Liberty for hold at SS, TT and FF (one session a corner), with the SDC of every mode and the chain-to-phase map |
 | `make check-views` | holds each timing model to the block's own timing at its corner, and the LEF to the database |
-| `make signoff` | rebuilds to GDS and the views, runs `signoff run signoff/uakari_rpn.toml` with every check, then the own scripts below; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | rebuilds to GDS and the views, then runs `signoff run signoff/uakari_rpn.toml` with every check and the own scripts below side by side, in two lanes; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make report-place` | timing of the placed design in each mode from its sign-off SDC |
 | `make chain-map` | copies the flow's chain-to-phase map to `doc/scan_chains.csv` |
-| `make clip-eco` | the clip-status ECO on the routed database: synthesis of the patched copy, cone copy, placement and scan of the new flops, then the ECO repair, route and GDS as variant `kg2_clip` |
-| `make clip-check` | the own checks of the routed database, run on the clip-status ECO's |
 
 `build/` is not committed. Each stage is redone when the content of its inputs
 changes.
+
+The clip-status ECO of release 1.2's routed database stays in the tree:
+`eco/clip_*.tcl`, `eco/clip_status.mk`, `eco/clip_status.json`, the two
+`eco/clip_status_*.patch` files and `signoff/uakari_rpn_clip.toml`. They run
+at commit b1d1eb0 (`make clip-eco` and `make clip-check` there) and are not
+part of this build or of CI, because the clip bits are in the RTL from commit
+2f25ede on and the layout is built with them.
 
 The own scripts that `make signoff` runs after the sign-off command cover
 what the command does not measure. Each has a target that shows it failing on
