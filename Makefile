@@ -94,17 +94,23 @@ MODE_SDC_shift   = constraints/shift.sdc constraints/test.sdc
 MODE_SDC_capture = constraints/capture.sdc constraints/test.sdc
 MODE_SDC_bist    = constraints/bist.sdc constraints/operation.sdc
 MODE_SDC_SHELL   = $(foreach mode,$(MODES),sdc_$(mode)="$(addprefix $(CURDIR)/,$(MODE_SDC_$(mode)))";)
-ECO_STAMP = $(PYTHON) flow/stamp.py --config flow/config.mk --values '$(ECO_SESSIONS) design $(ECO_DESIGN_CORNER)'
+# The leaf balance aims 14 ps inside the 80 ps skew limit, for the extraction after the repair
+# and for the FF corner, where the leaves move with the same threshold steps.
+CLOCK_BALANCE_SKEW = 66
+ECO_STAMP = $(PYTHON) flow/stamp.py --config flow/config.mk --values '$(ECO_SESSIONS) design $(ECO_DESIGN_CORNER) $(CLOCK_BALANCE_SKEW)'
 
 $(STAMPS)/5_4_eco: $(RESULTS)/5_3_fillcell.odb FORCE
-	$(ECO_STAMP) --sections 'CORNERS ROUTING' $@ $< eco/load.tcl eco/extract.tcl eco/repair.tcl eco/route.tcl \
+	$(ECO_STAMP) --sections 'CORNERS ROUTING' $@ $< eco/load.tcl eco/extract.tcl eco/clock_balance.tcl eco/repair.tcl eco/route.tcl \
 		$(foreach mode,$(MODES),$(MODE_SDC_$(mode)))
 
 $(RESULTS)/5_4_eco.odb: $(STAMPS)/5_4_eco
 	rm -rf $(ECO_WORK)/repair && mkdir -p $(ECO_WORK)/repair
 	ECO_ODB=$(RESULTS)/5_3_fillcell.odb ECO_SPEF=$(ECO_WORK)/repair/routed.spef \
 		$(ORFS) run RUN_SCRIPT=$(CURDIR)/eco/extract.tcl RUN_LOG_NAME_STEM=eco_extract
-	$(MODE_SDC_SHELL) database=$(RESULTS)/5_3_fillcell.odb; step=0; \
+	ECO_ODB=$(RESULTS)/5_3_fillcell.odb ECO_ODB_OUT=$(ECO_WORK)/repair/0.odb ECO_SPEF=$(ECO_WORK)/repair/routed.spef \
+	  ECO_CORNER=SS ECO_MODE=func ECO_SDC="$(addprefix $(CURDIR)/,$(MODE_SDC_func))" CLOCK_BALANCE_SKEW=$(CLOCK_BALANCE_SKEW) \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/eco/clock_balance.tcl RUN_LOG_NAME_STEM=eco_clock_balance
+	$(MODE_SDC_SHELL) database=$(ECO_WORK)/repair/0.odb; step=0; \
 	for session in $(ECO_SESSIONS); do \
 	  corner=$${session%%:*}; mode=$${session#*:}; step=$$((step + 1)); eval sdc=\$$sdc_$$mode; \
 	  ECO_ODB=$$database ECO_ODB_OUT=$(ECO_WORK)/repair/$$step.odb ECO_SPEF=$(ECO_WORK)/repair/routed.spef \
