@@ -55,7 +55,8 @@ module uakari_rpn_tb;
   // START against a register reset, in clk edges from the handshake of the
   // START write. The sequencer takes the start at edge START_TAKE, unless the
   // reg_rst_n pin was first sampled low at edge START_CUT or earlier, and the
-  // response rises two edges after the take.
+  // response rises two edges after the take. A lost start is answered at edge
+  // 2 when the pin was first sampled low at the handshake or before, else at 4.
   localparam int START_TAKE = 4;
   localparam int START_CUT  = 2;
 
@@ -375,7 +376,8 @@ module uakari_rpn_tb;
 
   int          bready_percent = 100;
   int          rready_percent = 100;
-  bit          master_in_reset = 1'b0;
+  bit          master_in_reset = 1'b0;    // from E1 of a register reset until its release
+  bit          hold_through_reset = 1'b0; // the master keeps its requests across a register reset
   bit          staged = 1'b0;
   logic        staged_awvalid;
   logic        staged_wvalid;
@@ -391,8 +393,6 @@ module uakari_rpn_tb;
   logic [1:0]  bresp_held;
   logic [33:0] rdata_held;
   longint      last_reg_edge = -NEVER;
-  bit          last_reg_edge_saw_reset = 1'b0;
-  bit          reset_at_coming_edge = 1'b0;
   bit          phase_previous = 1'b0;
   bit          unexpected_b_reported = 1'b0;
   bit          unexpected_r_reported = 1'b0;
@@ -400,6 +400,23 @@ module uakari_rpn_tb;
   event        master_step;               // a sample of the register port
   event        irq_change;
   event        tick;                      // end of the work at each falling edge
+
+  // REGISTER RESET AT THE PORT
+  // The reg_clk edges that see the synchronized register reset are numbered
+  // from 1 (E1). Requests handed over up to E1 are answered by E2, and what is
+  // not accepted by E3 is withdrawn there.
+  int          coming_edge_number = 0;    // of the reg_clk edge the master samples for
+  int          last_reg_edge_number = 0;
+  int          edges_after_release = 0;
+  longint      reset_e1_cycle = -NEVER;
+  longint      reset_e3_cycle = -NEVER;
+  longint      release_edge [2] = '{-NEVER, -NEVER};  // first two reg_clk edges after the release
+  bit          reset_window = 1'b0;       // from E1 until E3
+  bit          irq_model_held = 1'b0;
+  int          writes_answered_end = 0;   // tickets below these were handed over by E1
+  int          reads_answered_end = 0;
+  longint      read_stall_edge = -NEVER;  // last edge at which a read response was held back
+  longint      oldest_read_at_e1 = NEVER;
 
   // SOURCES AND SINK
   logic [127:0] dma_beats [$];
@@ -662,13 +679,16 @@ module uakari_rpn_tb;
       fail("bench: the registers at START differ from the list on the sources");
   endfunction
 
-  // A START handed over before a register reset reached the register port, with
-  // its response dropped by the reset.
-  function automatic void start_cut(int ticket);
+  // A START whose handshake lies at most three edges after the first low sample
+  // of reg_rst_n (E1 is then the handshake edge at the latest), or at most
+  // START_CUT edges before it, meets the register reset before the take.
+  function automatic void start_answered(int ticket, longint when);
     int slot = ticket % 256;
     longint held = (write_aw_cycle[slot] > write_w_cycle[slot]) ? write_aw_cycle[slot] : write_w_cycle[slot];
-    if (reg_fall_cycle > held + START_CUT)
-      start_effect(ticket, held + START_TAKE);
+    if (reg_fall_cycle < held - 3 || reg_fall_cycle > held + START_CUT)
+      start_effect(ticket, when);
+    else if (list_running && reg_fall_cycle > held)
+      irq_event(START_ERR, when);
     else if (!list_running)
       stream_open = 1'b0;
   endfunction
@@ -682,7 +702,7 @@ module uakari_rpn_tb;
     case (index)
       2:
         if (strb[0] && data[0])
-          start_effect(ticket, when);
+          start_answered(ticket, when);
       4:
         for (int b = 0; b < 7; b++)
           if (strb[0] && data[b]) begin
@@ -725,29 +745,89 @@ module uakari_rpn_tb;
   endfunction
 
   // MASTER STEP
-  function automatic void abort_requests(longint coming);
-    for (int t = b_next; t < writes_issued; t++) begin
-      int slot = t % 256;
-      write_dropped[slot] = 1'b1;
-      if (is_start(t) && !(t == b_next && b_risen) && write_aw_cycle[slot] < coming
-          && write_w_cycle[slot] < coming)
-        start_cut(t);
+  // E1 of a register reset. Complete requests stay open to be answered, a write
+  // with only its address or only its data handed over is dropped, and unless
+  // the master holds its requests across the reset, it drops every request not
+  // yet handed over.
+  function automatic void reset_begin(longint coming);
+    int complete = (aw_next < w_next) ? aw_next : w_next;
+    int started = (aw_next > w_next) ? aw_next : w_next;
+    reset_e1_cycle = coming;
+    reset_e3_cycle = NEVER;
+    reset_window = 1'b1;
+    master_in_reset = 1'b1;
+    writes_answered_end = complete;
+    reads_answered_end = ar_next;
+    oldest_read_at_e1 = (r_next < ar_next) ? read_ar_cycle[r_next % 256] : NEVER;
+
+    // Half-written writes
+    for (int t = complete; t < started; t++) begin
+      write_dropped[t % 256] = 1'b1;
+      if (is_start(t) && !list_running)
+        stream_open = 1'b0;
     end
-    for (int t = r_next; t < reads_issued; t++)
-      read_dropped[t % 256] = 1'b1;
-    b_next = writes_issued;
-    aw_next = writes_issued;
-    w_next = writes_issued;
-    r_next = reads_issued;
-    ar_next = reads_issued;
-    aw_on = 1'b0;
-    w_on = 1'b0;
-    ar_on = 1'b0;
-    aw_wait = 0;
-    w_wait = 0;
-    ar_wait = 0;
+    if (aw_next < started) begin
+      aw_on = 1'b0;
+      aw_wait = 0;
+    end
+    if (w_next < started) begin
+      w_on = 1'b0;
+      w_wait = 0;
+    end
+    aw_next = started;
+    w_next = started;
+
+    if (!hold_through_reset) begin
+      for (int t = started; t < writes_issued; t++)
+        write_dropped[t % 256] = 1'b1;
+      for (int t = ar_next; t < reads_issued; t++)
+        read_dropped[t % 256] = 1'b1;
+      aw_next = writes_issued;
+      w_next = writes_issued;
+      ar_next = reads_issued;
+      aw_on = 1'b0;
+      w_on = 1'b0;
+      ar_on = 1'b0;
+      aw_wait = 0;
+      w_wait = 0;
+      ar_wait = 0;
+    end
+  endfunction
+
+  // E3 of a register reset, after the responses accepted at it. Every request
+  // handed over by E1 must have been answered by E2, unless an earlier read
+  // response was held back, and what the master has not accepted is withdrawn.
+  function automatic void reset_close(longint coming);
+    for (int t = b_next; t < writes_answered_end; t++) begin
+      int slot = t % 256;
+      if (write_rise_cycle[slot] == NEVER)
+        fail($sformatf("write to 0x%03h handed over at cycle %0d, E1 at %0d, never answered", write_addr[slot],
+                       (write_aw_cycle[slot] > write_w_cycle[slot]) ? write_aw_cycle[slot] : write_w_cycle[slot],
+                       reset_e1_cycle));
+      write_dropped[slot] = 1'b1;
+    end
+    for (int t = r_next; t < reads_answered_end; t++) begin
+      int slot = t % 256;
+      if (!(t == r_next && r_risen) && read_stall_edge < oldest_read_at_e1)
+        fail($sformatf("read of 0x%03h handed over at cycle %0d, E1 at %0d, never answered", read_addr[slot],
+                       read_ar_cycle[slot], reset_e1_cycle));
+      read_dropped[slot] = 1'b1;
+    end
+    if (b_next < writes_answered_end)
+      b_next = writes_answered_end;
+    while (b_next < aw_next && b_next < w_next && write_dropped[b_next % 256])
+      b_next++;
+    if (r_next < reads_answered_end)
+      r_next = reads_answered_end;
+    while (r_next < ar_next && read_dropped[r_next % 256])
+      r_next++;
     b_risen = 1'b0;
     r_risen = 1'b0;
+    reset_window = 1'b0;
+    reset_e3_cycle = coming;
+    reset_registers();
+    reset_irq_model(coming);
+    irq_model_held = 1'b1;
   endfunction
 
   function automatic void complete_read(int ticket);
@@ -787,14 +867,14 @@ module uakari_rpn_tb;
     -> master_step;
 
     // RESPONSES
-    if (b_waiting && !reg_rst && !last_reg_edge_saw_reset && (!csr_bvalid || csr_bresp !== bresp_held))
+    // The wait flags are cleared at E3, where the register reset withdraws them.
+    if (b_waiting && (!csr_bvalid || csr_bresp !== bresp_held))
       fail("write response withdrawn or changed before it was accepted");
-    if (r_waiting && !reg_rst && !last_reg_edge_saw_reset
-        && (!csr_rvalid || {csr_rresp, csr_rdata} !== rdata_held))
+    if (r_waiting && (!csr_rvalid || {csr_rresp, csr_rdata} !== rdata_held))
       fail("read response withdrawn or changed before it was accepted");
 
     if (csr_rvalid) begin
-      if (r_next >= ar_next) begin
+      if (r_next >= (reset_window ? reads_answered_end : ar_next)) begin
         if (!unexpected_r_reported)
           fail("read response with no read outstanding");
         unexpected_r_reported = 1'b1;
@@ -809,6 +889,8 @@ module uakari_rpn_tb;
           complete_read(r_next);
           r_next++;
           r_risen = 1'b0;
+        end else begin
+          read_stall_edge = coming;
         end
       end
     end else begin
@@ -816,7 +898,7 @@ module uakari_rpn_tb;
     end
 
     if (csr_bvalid) begin
-      if (b_next >= aw_next || b_next >= w_next) begin
+      if (b_next >= aw_next || b_next >= w_next || (reset_window && b_next >= writes_answered_end)) begin
         if (!unexpected_b_reported)
           fail("write response with no complete write outstanding");
         unexpected_b_reported = 1'b1;
@@ -852,6 +934,10 @@ module uakari_rpn_tb;
     end
 
     // REQUESTS
+    if (last_reg_edge_number > 0 && ((csr_awvalid && csr_awready) || (csr_wvalid && csr_wready)
+                                     || (csr_arvalid && csr_arready)))
+      fail($sformatf("request handed over at cycle %0d, after E1 of the register reset at %0d", coming,
+                     reset_e1_cycle));
     if (csr_awvalid && csr_awready) begin
       if (b_before < aw_next)
         fail("write address accepted before the response of the last write was accepted");
@@ -883,24 +969,32 @@ module uakari_rpn_tb;
       ar_on = 1'b0;
     end
 
-    // RESET
-    // The coming reg_clk edge sees the synchronized register reset, so anything
-    // handed over at it is dropped, the register file returns to its reset values
-    // and the interrupt state is cleared.
-    reset_at_coming_edge = reg_rst;
+    // REGISTER RESET
     if (reg_rst) begin
-      if (!master_in_reset) begin
-        abort_requests(coming);
-        reset_registers();
-        reset_irq_model(coming);
-      end
-      master_in_reset = 1'b1;
+      coming_edge_number++;
+      edges_after_release = 0;
+      if (coming_edge_number == 1)
+        reset_begin(coming);
+      else if (coming_edge_number == 3)
+        reset_close(coming);
     end else begin
+      if (reset_window) begin
+        fail("bench: the register reset ended before E3");
+        reset_close(coming);
+      end
+      if (coming_edge_number > 0) begin
+        release_edge[0] = coming;
+        edges_after_release = 1;
+      end else if (edges_after_release == 1) begin
+        release_edge[1] = coming;
+        edges_after_release = 2;
+      end
+      coming_edge_number = 0;
       master_in_reset = 1'b0;
     end
 
     // NEXT VALUES
-    if (!master_in_reset && reg_rst_n) begin
+    if (hold_through_reset || !master_in_reset) begin
       if (!aw_on && aw_next < writes_issued) begin
         if (aw_wait >= write_aw_delay[aw_next % 256]) begin
           aw_on = 1'b1;
@@ -933,8 +1027,8 @@ module uakari_rpn_tb;
     staged_wstrb = write_strb[w_next % 256];
     staged_arvalid = ar_on;
     staged_araddr = read_addr[ar_next % 256];
-    staged_bready = !master_in_reset && chance(bready_percent);
-    staged_rready = !master_in_reset && chance(rready_percent);
+    staged_bready = chance(bready_percent);
+    staged_rready = chance(rready_percent);
     staged = 1'b1;
 
     b_waiting = csr_bvalid && !csr_bready && b_risen;
@@ -1125,9 +1219,11 @@ module uakari_rpn_tb;
       fail("a stream ready is high in bist mode");
 
     // Register port
-    if (last_reg_edge_saw_reset
-        && (csr_awready || csr_wready || csr_arready || csr_bvalid || csr_rvalid || irq))
-      fail("a register port output is high after a reg_clk edge that saw the register reset");
+    if (last_reg_edge_number >= 1 && (csr_awready || csr_wready || csr_arready))
+      fail($sformatf("a register port ready is high after edge E%0d of the register reset", last_reg_edge_number));
+    if (last_reg_edge_number >= 3 && (csr_bvalid || csr_rvalid || irq))
+      fail($sformatf("csr_bvalid, csr_rvalid or irq is high after edge E%0d of the register reset",
+                     last_reg_edge_number));
     if (csr_outputs !== csr_outputs_previous && !phase_previous)
       fail("a register port output changed at a clk edge that is not a reg_clk edge");
     csr_outputs_previous = csr_outputs;
@@ -1152,7 +1248,11 @@ module uakari_rpn_tb;
     if (bist_done_seen && !core_rst && mbist_fail != (bist_expect_mask != 0))
       fail("mbist_fail does not match the injected fault after mbist_done");
 
-    if (!reg_rst && !last_reg_edge_saw_reset && !irq_write_open())
+    // The interrupt model is at its reset values from E3, and irq is checked
+    // against it again from the first reg_clk edge after the release.
+    if (!reg_rst && last_reg_edge_number == 0)
+      irq_model_held = 1'b0;
+    if (!irq_model_held && !irq_write_open())
       check_irq();
   endfunction
 
@@ -1208,7 +1308,7 @@ module uakari_rpn_tb;
     bit both = core_rst && reg_rst;
     if (phase_previous) begin
       last_reg_edge = cycle;
-      last_reg_edge_saw_reset = reset_at_coming_edge;
+      last_reg_edge_number = coming_edge_number;
     end
     both_reset_cycles = both ? both_reset_cycles + 1 : 0;
     if (core_rst && !core_rst_seen) begin
@@ -1235,6 +1335,17 @@ module uakari_rpn_tb;
     end
     if (!core_rst && core_rst_seen)
       core_release_cycle = cycle;
+
+    // The sequencer drops a done event or clip that it has not handed over
+    // once it sees the register reset, so none of them is certain any more.
+    if (reg_rst && !reg_rst_seen) begin
+      for (int b = 0; b < 5; b++)
+        if (event_cycle[b] + EVENT_LATENCY >= cycle)
+          event_cut[b] = 1'b1;
+      for (int b = KERNEL_CLIP; b <= RESULT_CLIP; b++)
+        if (clip_certain_at[b] >= cycle)
+          clip_certain_at[b] = NEVER;
+    end
     if (!reg_rst && reg_rst_seen) begin
       reg_release_cycle = cycle;
       epoch_possible = cycle - 2;
@@ -1247,15 +1358,19 @@ module uakari_rpn_tb;
     mbist_mode_seen = mbist_mode;
     if (mbist_mode)
       bist_ran = 1'b1;
-    // Checks start once both resets have been held for four cycles. By then every
-    // clk flop and, at the full reg_clk rate, every reg_clk flop has seen its
-    // reset, even from a random or all-ones start.
-    if (!armed && both_reset_cycles >= 4) begin
+    // Checks start once both resets have been held for five cycles. By then every
+    // clk flop has seen its reset and, at the full reg_clk rate from E1 at F + 3
+    // at the latest, the register logic has taken it at E3, even from a random
+    // or all-ones start. The edges of the register reset count on from E3.
+    if (!armed && both_reset_cycles >= 5) begin
       armed = 1'b1;
       reset_registers();
       reset_irq_model(cycle);
       epoch_possible = -NEVER;
       epoch_certain = -NEVER;
+      coming_edge_number = 3;
+      last_reg_edge_number = 3;
+      irq_model_held = 1'b1;
       csr_outputs_previous = {csr_bvalid, csr_bresp, csr_rvalid, csr_rresp, csr_rdata, irq, csr_awready,
                               csr_wready, csr_arready};
       phase_previous = reg_clk_phase;
@@ -2424,6 +2539,10 @@ module uakari_rpn_tb;
       wait_beats(2001 - weight_count[0]);
 
     // Reset with accesses open
+    // The first write and the read are answered and held back by the master.
+    // bready rises after E1, so the write response is accepted at E3, and the
+    // read response, held back to E3, is withdrawn there. The second write
+    // waits for the first and is not handed over by E1.
     isr_enable = 1'b0;
     bready_percent = 0;
     rready_percent = 0;
@@ -2437,18 +2556,25 @@ module uakari_rpn_tb;
       while (!master_in_reset)
         @(tick);
       bready_percent = 100;
+      while (reset_e3_cycle == NEVER)
+        @(tick);
       rready_percent = 100;
       begin
         int first_access = read_post(ADDR_ID);
         int first_write = write_post(ADDR_IRQ_ENABLE, 32'h1F);
         write_wait(second);
         read_wait(read_ticket);
-        if (!write_dropped[second % 256] || !read_dropped[read_ticket % 256])
-          fail("an access open at the register reset was answered");
+        if (write_dropped[first % 256])
+          fail("write response open at the register reset not accepted at E3");
+        if (!read_dropped[read_ticket % 256])
+          fail("read response held back to E3 of the register reset was not withdrawn");
+        if (!write_dropped[second % 256])
+          fail("write not handed over by E1 of the register reset was answered");
         read_wait(first_access);
         write_wait(first_write);
-        if (read_ar_cycle[first_access % 256] > reg_release_cycle + 6)
-          fail("read after the register reset not accepted in the first reg_clk cycles");
+        if (read_ar_cycle[first_access % 256] != release_edge[1])
+          fail($sformatf("read after the register reset handed over at cycle %0d, expected %0d",
+                         read_ar_cycle[first_access % 256], release_edge[1]));
       end
     end
     check_all_registers();
@@ -2494,6 +2620,128 @@ module uakari_rpn_tb;
     end
   endtask
 
+  // Requests held across a register reset. The master keeps a read of ID, or a
+  // write of LIST_SLOT0, valid through the reset and accepts every response at
+  // once. Kind 0 is the read, kind 1 the write with AW and W raised together,
+  // and kinds 2 and 3 a write whose W or AW comes three reg_clk cycles later.
+  // The pin is first sampled low at F = posted + 9 + alignment, so E1 is F + 2
+  // for alignment 0 and F + 3 for alignment 1.
+  bit hold_seen [2][2][2][2];             // read or write, both resets, alignment, held through
+  int hold_count [2] = '{0, 0};
+
+  task automatic hold_case(int kind, bit both, int alignment, int step);
+    int ticket;
+    int slot;
+    longint posted;
+    longint offered;
+    longint handed;
+    bit held;
+    logic [31:0] value;
+    string request = "read";
+    string reset_kind = "register reset";
+    string what;
+    if (kind == 1)
+      request = "write";
+    else if (kind == 2)
+      request = "write with W late";
+    else if (kind == 3)
+      request = "write with AW late";
+    if (both)
+      reset_kind = "register and core reset";
+    do
+      @(tick);
+    while (!reg_clk_phase);
+    posted = cycle;
+    offered = posted + 5 + 2 * step;
+    if (kind == 0)
+      ticket = read_post(ADDR_ID, step);
+    else
+      ticket = write_post(ADDR_LIST_SLOT0, 32'h1234_5678, 4'hF, (kind == 3) ? step + 3 : step,
+                          (kind == 2) ? step + 3 : step);
+    slot = ticket % 256;
+    reg_reset_length = 8;
+    reg_reset_request = 7 + alignment;
+    if (both) begin
+      core_reset_length = 8;
+      core_reset_request = 7 + alignment;
+    end
+    while (!reg_rst)
+      @(tick);
+    while (reg_rst || core_rst)
+      @(tick);
+    if (kind == 0)
+      read_wait(ticket);
+    else
+      write_wait(ticket);
+    what = $sformatf("%s first offered at offset %0d from the %s, E1 at offset %0d", request,
+                     offered - reg_fall_cycle, reset_kind, reset_e1_cycle - reg_fall_cycle);
+    if (reg_fall_cycle != posted + 9 + alignment || reset_e1_cycle != reg_fall_cycle + 2 + alignment)
+      fail($sformatf("bench: %s, planned F at %0d and E1 at offset %0d", what, posted + 9 + alignment, 2 + alignment));
+
+    // Handshake
+    if (kind == 0)
+      handed = read_ar_cycle[slot];
+    else if (kind == 1)
+      handed = (write_aw_cycle[slot] > write_w_cycle[slot]) ? write_aw_cycle[slot] : write_w_cycle[slot];
+    else
+      handed = (write_aw_cycle[slot] < write_w_cycle[slot]) ? write_aw_cycle[slot] : write_w_cycle[slot];
+    held = offered > reset_e1_cycle;
+    if (!held && handed != offered)
+      fail($sformatf("%s: handed over at offset %0d", what, handed - reg_fall_cycle));
+    if (held && handed != release_edge[1])
+      fail($sformatf("%s: handed over at cycle %0d, second reg_clk edge after the release at %0d", what, handed,
+                     release_edge[1]));
+
+    // Answer
+    if (kind == 0) begin
+      if (read_dropped[slot])
+        fail($sformatf("%s: never answered", what));
+      else if (read_data[slot] !== 32'h5250_4E01)
+        fail($sformatf("%s: returned 0x%08h", what, read_data[slot]));
+    end else if (kind == 1) begin
+      if (write_dropped[slot])
+        fail($sformatf("%s: never answered", what));
+      read_value(ADDR_LIST_SLOT0, value);
+      if (value !== (held ? 32'h1234_5678 : 32'h7654_3210))
+        fail($sformatf("%s: LIST_SLOT0 reads 0x%08h after the reset", what, value));
+    end else begin
+      if (!write_dropped[slot] || held)
+        fail($sformatf("%s: answered", what));
+      read_value(ADDR_LIST_SLOT0, value);
+      if (value !== 32'h7654_3210)
+        fail($sformatf("%s: LIST_SLOT0 reads 0x%08h after the reset", what, value));
+      write_reg(ADDR_LIST_SLOT1, 32'h0000_C3A5);
+      check_register(ADDR_LIST_SLOT1);
+      check_register(ADDR_LIST_SLOT0);
+    end
+    hold_seen[kind > 0][both][alignment][held] = 1'b1;
+    if (held)
+      hold_count[1]++;
+    else
+      hold_count[0]++;
+    if (trace)
+      $display("%s: handed over at offset %0d", what, handed - reg_fall_cycle);
+  endtask
+
+  task automatic hold_requests();
+    hold_through_reset = 1'b1;
+    for (int both = 0; both < 2; both++)
+      for (int alignment = 0; alignment < 2; alignment++) begin
+        for (int kind = 0; kind < 2; kind++)
+          for (int step = 0; step <= 6; step++)
+            hold_case(kind, both, alignment, step);
+        hold_case(2, both, alignment, 2);
+        hold_case(3, both, alignment, 2);
+      end
+    hold_through_reset = 1'b0;
+    $display("requests held across a register reset: %0d handed over by E1, %0d held through", hold_count[0],
+             hold_count[1]);
+    foreach (hold_seen[kind, both, alignment, held])
+      if (!hold_seen[kind][both][alignment][held])
+        fail($sformatf("bench: no %s %s through the %s reset with E1 at F + %0d", (kind == 0) ? "read" : "write",
+                       held ? "held" : "handed over", both ? "both" : "register", 2 + alignment));
+  endtask
+
   task automatic test_reset_min();
     int last_lost = -NO_STOP;
     int first_kept = NO_STOP;
@@ -2526,6 +2774,10 @@ module uakari_rpn_tb;
     check_register(ADDR_ID);
     check_all_registers();
 
+    // Requests held across the reset
+    hold_requests();
+    check_all_registers();
+
     // Core reset in each cycle of a start hand-over
     write_reg(ADDR_IRQ_ENABLE, 32'h1F);
     load_list(1, 1, 32'h0000_0002, 32'h0000_0000, 32'h0005_0258, 32'h0000_2EE0, 32'h0001_5DC0);
@@ -2547,29 +2799,50 @@ module uakari_rpn_tb;
     // Register reset at each clk offset from a START handshake
     // The write waits two reg_clk cycles before it is offered, so the reset pin
     // can also fall before the handshake. The offset runs from the handshake edge
-    // to the first edge that samples reg_rst_n low.
+    // to the first edge that samples reg_rst_n low. The write is handed over when
+    // its edge is E1 or earlier, and its response rises at the edge that the
+    // offset gives, with the master accepting it at the next reg_clk edge.
     for (int offset = -6; offset <= 8; offset++) begin
-      bit taken = offset > START_CUT;
+      bit handed;
+      bit taken;
       bit busy;
       int ticket;
       int slot;
+      int answer;
+      longint planned;
       longint held;
       do
         @(tick);
       while (reg_clk_phase);
       ticket = write_post(ADDR_CTRL, 32'h1, 4'hF, 2, 2);
       slot = ticket % 256;
+      planned = cycle + 8;
       reg_reset(8, offset + 6);
       write_wait(ticket);
       held = (write_aw_cycle[slot] > write_w_cycle[slot]) ? write_aw_cycle[slot] : write_w_cycle[slot];
-      if (held != NEVER && reg_fall_cycle - held != longint'(offset))
+      if (reg_fall_cycle - planned != longint'(offset))
         fail($sformatf("bench: register reset at offset %0d from the START handshake, planned %0d",
-                       reg_fall_cycle - held, offset));
-      if (offset > START_TAKE && write_rise_cycle[slot] != held + START_TAKE + 2)
-        fail($sformatf("register reset at offset %0d from the START handshake: no write response at offset %0d",
-                       offset, START_TAKE + 2));
-      if (offset <= START_TAKE && write_rise_cycle[slot] != NEVER)
-        fail($sformatf("register reset at offset %0d from the START handshake: the write was answered", offset));
+                       reg_fall_cycle - planned, offset));
+      handed = planned <= reset_e1_cycle;
+      taken = handed && offset > START_CUT;
+      answer = (offset <= 0) ? 2 : (offset <= START_CUT) ? 4 : START_TAKE + 2;
+      if (handed && held != planned)
+        fail($sformatf("register reset at offset %0d from the START handshake: write handed over at %0d, E1 at %0d",
+                       offset, held - planned, reset_e1_cycle - planned));
+      else if (!handed && held != NEVER)
+        fail($sformatf("register reset at offset %0d from the START handshake: write handed over after E1 at %0d",
+                       offset, reset_e1_cycle - planned));
+      else if (handed && write_rise_cycle[slot] != held + answer)
+        fail($sformatf("register reset at offset %0d from the START handshake: response at offset %0d, expected %0d",
+                       offset, write_rise_cycle[slot] - held, answer));
+      else if (handed && write_dropped[slot])
+        fail($sformatf("register reset at offset %0d from the START handshake: response withdrawn", offset));
+      if (handed)
+        $display("register reset at offset %0d from the START handshake: E1 at %0d, response at %0d", offset,
+                 reset_e1_cycle - planned, write_rise_cycle[slot] - planned);
+      else
+        $display("register reset at offset %0d from the START handshake: E1 at %0d, not handed over", offset,
+                 reset_e1_cycle - planned);
       check_start_outcome(offset, taken, busy);
       if (busy && offset < first_kept)
         first_kept = offset;
