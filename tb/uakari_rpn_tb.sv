@@ -2832,8 +2832,10 @@ module uakari_rpn_tb;
       else if (!handed && held != NEVER)
         fail($sformatf("register reset at offset %0d from the START handshake: write handed over after E1 at %0d",
                        offset, reset_e1_cycle - planned));
+      else if (handed && write_rise_cycle[slot] == NEVER)
+        fail($sformatf("register reset at offset %0d from the START handshake: no response", offset));
       else if (handed && write_rise_cycle[slot] != held + answer)
-        fail($sformatf("register reset at offset %0d from the START handshake: response at offset %0d, expected %0d",
+        fail($sformatf("register reset at offset %0d from the START handshake: response at %0d, expected %0d",
                        offset, write_rise_cycle[slot] - held, answer));
       else if (handed && write_dropped[slot])
         fail($sformatf("register reset at offset %0d from the START handshake: response withdrawn", offset));
