@@ -488,8 +488,8 @@ synchronized reset, which is F + 2 or F + 3. The readys fall at E1, and the regi
 logic takes the reset two reg_clk edges later, at E3 (F + 6 or F + 7): the
 registers return to their reset values, IRQ_STATUS and ``irq`` clear, and the
 channels return to idle. A read or write handed over at E1 or before is
-served as without the reset, so its response rises by E2 and a master that
-accepts it at once does so by E3. A write takes effect at E2 at the latest,
+served as without the reset. Unless an earlier response is still waiting,
+its response rises by E2, and a master that accepts it at once does so by E3. A write takes effect at E2 at the latest,
 and E3 then clears it with the other registers. A write whose address was
 handed over by E1 but not its data, or the other way round, is dropped. Both
 resets together act the same way, with reg_clk at the full clk rate from the
@@ -517,7 +517,7 @@ H + 2 for F up to H, where the write takes effect while the reset is seen and
 is dropped without START_ERR, at H + 4 for F = H + 1 and H + 2, where rpn_csr
 cancels the start it has not handed over, and at H + 6 from F = H + 3 on.
 Each of these edges lies before E3, so a master that accepts the response at
-once receives it. F earlier than H - 2 leaves no handshake at H, since the
+once receives it. F earlier than H - 3 leaves no handshake at H, since the
 readys are then low.
 
 The first access after a reset ends may come in the first reg_clk cycle after
