@@ -18,7 +18,9 @@ K6 came from a review of the section on the M8 bridges across the pin
 channels, against the requirements alone. S1 came from the sign-off rtl
 report of a release check, not from a review. E1 to E8 came from a review of the
 clip-status ECO's revised sections (interface, Clip status, and plan, Clip
-events) against the requirements and the released interface alone. Rows whose fix is still open
+events) against the requirements and the released interface alone. D1 came
+from a bench case of a register request held while ``reg_rst_n`` falls, run
+on release 1.2's RTL, not from a review. Rows whose fix is still open
 say so.
 
 .. list-table::
@@ -586,3 +588,21 @@ say so.
        the bit, and in between the outcome is free.
      - registers run: a clip from the second clk edge after the release sets
        the bit
+   * - D1
+     - The ready flops of the register port saw the synchronized register
+       reset only at the first reg_clk edge after it rose, and that same
+       edge cleared the channel state. A read or write held valid while
+       ``reg_rst_n`` fell was handed over at that edge and never answered,
+       in both reg_clk alignments, for the register reset alone and for both
+       resets together.
+     - serious
+     - The readys fall at the first reg_clk edge that sees the reset (E1),
+       and the rest of the register logic takes it two reg_clk edges later
+       (E3) from two reg_clk flops that follow it. A request handed over up
+       to E1 is answered by E2, and a START written while the reset is seen
+       is answered and dropped. Interface (Resets at the ports) and plan
+       (Resets) give the edges.
+     - reset_min run: read of ID and write to LIST_SLOT0 held valid from 5
+       clk cycles before to 8 after the pin's fall, both alignments, reset
+       alone and both resets (fails on the RTL before the change with "never
+       answered"); reset_reg run: responses accepted or withdrawn at E3
