@@ -1146,6 +1146,19 @@ Two behaviours of the tree builder shaped the script:
   475 ps, so balancing is off (``-no_insertion_delay``) and the equal stage
   count does that work.
 
+The builder balances each group net on its own and not the groups against
+each other, and within group 1 the leaves by the line-buffer macros come
+last. On the routed tree of 2f25ede the clk sinks spread from 247.3 to
+332.8 ps at SS (85.5 ps), 5.5 ps over the 80 ps skew limit. The ECO stage
+therefore begins with a leaf balance (eco/clock_balance.tcl): every leaf
+driver whose sinks all arrive more than 66 ps before the latest clk sink is
+moved one threshold step slower (SLVT to LVT, then LVT to RVT), in two
+rounds. The cells keep their footprint and pins, so no wire changes, and the
+routed parasitics are read again before each round is judged. A step adds
+about 3 to 9 ps to a leaf buffer and 7 to 20 ps to a unit-gate clone at SS.
+The 66 ps aim leaves 14 ps for the extraction after the repair and for the
+FF corner. The timing repair that follows sees the new arrivals.
+
 Budgets
 =======
 
