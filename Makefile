@@ -81,13 +81,14 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 # ECO ON THE ROUTED DATABASE
 # Slew, capacitance and hold in every mode at SS, FF and TT are repaired against each mode's
 # own sign-off constraints, one corner and mode a session, with the parasitics extracted from
-# the routed database. The sessions at ECO_DESIGN_CORNER also repair slew and capacitance, the
-# last of them after every hold repair. The router then takes the changed nets, and the result
+# the routed database. The sessions at SS and FF also repair slew and capacitance, the last of
+# them after every hold repair. FF counts, because its libraries limit every input pin to a
+# 320 ps slew by default, where SS leaves most pins at 4 ns. The router then takes the changed nets, and the result
 # becomes 5_route.odb.
 ECO_WORK       = $(FLOW_WORK)/eco/$(FLOW_VARIANT)
 ECO_SESSIONS   = SS:func FF:func FF:bist FF:shift FF:capture TT:func TT:bist TT:shift TT:capture SS:bist SS:shift SS:capture
 ECO_CORNERS    = SS TT FF
-ECO_DESIGN_CORNER = SS
+ECO_DESIGN_CORNERS = SS FF
 MODES          = func shift capture bist
 MODE_SDC_func    = constraints/func.sdc constraints/operation.sdc
 MODE_SDC_shift   = constraints/shift.sdc constraints/test.sdc
@@ -97,7 +98,7 @@ MODE_SDC_SHELL   = $(foreach mode,$(MODES),sdc_$(mode)="$(addprefix $(CURDIR)/,$
 # The leaf balance aims 14 ps inside the 80 ps skew limit, for the extraction after the repair
 # and for the FF corner, where the leaves move with the same threshold steps.
 CLOCK_BALANCE_SKEW = 66
-ECO_STAMP = $(PYTHON) flow/stamp.py --config flow/config.mk --values '$(ECO_SESSIONS) design $(ECO_DESIGN_CORNER) $(CLOCK_BALANCE_SKEW)'
+ECO_STAMP = $(PYTHON) flow/stamp.py --config flow/config.mk --values '$(ECO_SESSIONS) design $(ECO_DESIGN_CORNERS) $(CLOCK_BALANCE_SKEW)'
 
 $(STAMPS)/5_4_eco: $(RESULTS)/5_3_fillcell.odb FORCE
 	$(ECO_STAMP) --sections 'CORNERS ROUTING' $@ $< eco/load.tcl eco/extract.tcl eco/clock_balance.tcl eco/repair.tcl eco/route.tcl \
@@ -114,7 +115,7 @@ $(RESULTS)/5_4_eco.odb: $(STAMPS)/5_4_eco
 	for session in $(ECO_SESSIONS); do \
 	  corner=$${session%%:*}; mode=$${session#*:}; step=$$((step + 1)); eval sdc=\$$sdc_$$mode; \
 	  ECO_ODB=$$database ECO_ODB_OUT=$(ECO_WORK)/repair/$$step.odb ECO_SPEF=$(ECO_WORK)/repair/routed.spef \
-	    ECO_CORNER=$$corner ECO_MODE=$$mode ECO_SDC="$$sdc" ECO_DESIGN=$$(test $$corner = $(ECO_DESIGN_CORNER) && echo 1 || echo 0) \
+	    ECO_CORNER=$$corner ECO_MODE=$$mode ECO_SDC="$$sdc" ECO_DESIGN=$$(case ' $(ECO_DESIGN_CORNERS) ' in *" $$corner "*) echo 1;; *) echo 0;; esac) \
 	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/eco/repair.tcl RUN_LOG_NAME_STEM=eco_repair_$${step}_$${mode}_$$corner || exit 1; \
 	  database=$(ECO_WORK)/repair/$$step.odb; \
 	done; \

@@ -64,8 +64,12 @@ change, because its misses were in the clock tree, the power grid and the
 floorplan. It has changed once since, at commit 712070b, for sign-off's
 `rtl` report: 49 registers that synthesis merged with copies of other
 registers became wires from those registers (81,678 to 81,649 cells, 11,331
-to 11,322 flops at synthesis). Later RTL changes need a reason from a
-report, a review or a failing test. The outline that the 54%
+to 11,322 flops at synthesis). At commit 2f25ede it took the clip-status
+bits (IRQ_STATUS bits 5 and 6, 12 flops, written as a patch for an ECO on
+release 1.2 and now part of the RTL) and the register-reset fix of the
+register port (design review D1, two flops), so release 1.3 is a new layout
+run and not an ECO. Later RTL changes need a reason from a report, a review
+or a failing test. The outline that the 54%
 utilization gave is the die of 282.096 x 187.920 um (53,012 um2) with the
 core 2.16 um inside it, 277.776 x 183.600 um (51,000 um2).
 
