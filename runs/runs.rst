@@ -240,3 +240,23 @@ extracted. The SRAM views are typical only and carry a 10% derate.
      - 0 (router and ECO); drc 0 markers (deck, 258 rules)
      - 11,366
      - :doc:`release_1_2`
+   * - rel7
+     - 2f25ede, ECO stage from 409d0c4, sign-off at 126c904 (release 1.3)
+     - clean checkout to GDS with the clk leaf balance in the ECO stage, views, full sign-off SIGNOFF FAIL (27 passed; electrical: 17 pins over 320 ps at FF); own scripts 13 passed, eco-report failed on the same pins
+     - +13.7 (sign-off, worst of every mode and corner)
+     - 0
+     - +3.3 (sign-off, worst of every mode and corner)
+     - 0
+     - 0 (router and ECO); drc 0 markers (deck, 111 windows)
+     - 11,374
+     - :doc:`release_1_3`
+   * - rel8
+     - 1a0261b, rel7's build up to fill
+     - ECO stage with slew repair at FF, GDS, views; partial sign-off (electrical and slack passed, see the record); gatesim, drc and most own scripts not run
+     - met (sign-off slack, 72 of 72 items)
+     - 0
+     - met (sign-off slack)
+     - 0
+     - 0 (router and ECO); drc not run
+     - 
+     - :doc:`release_1_3`

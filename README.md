@@ -9,7 +9,7 @@ as 16-bit scores and box offsets on a 64-bit AXI4-Stream. The block is flat,
 in ASAP7 at 1.125 GHz, with 14 SRAM macros, and is tested with four-phase
 staggered scan shift and memory BIST.
 
-![Routed layout of run rel6, cell density (make doc-image-routed)](doc/images/routed.png)
+![Routed layout of run rel7, cell density (make doc-image-routed)](doc/images/routed.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the signals between units in
@@ -19,43 +19,53 @@ in [doc/interface.rst](doc/interface.rst), the signals between units in
 
 ## Status
 
-Release 1.2 is commit f9b7ae7 (run rel6). Its `make signoff` from a clean
-checkout ended the sign-off command in **SIGNOFF PASS** (28 checks passed,
-the rest not applicable), but one own script failed, so the block is **not
-signed off**. `report-clock` read a clk skew of 82.9 ps at SS against 80 ps
-(late arrivals with the 5% late derate), while sign-off's own `clocks`
-check passed at 76.2 ps. The row stands in `signoff/pending`. Release 1.1
-was commit 10fbb55 (run rel4), and release 1.0 commit 97c9b75 (run rel3).
+Release 1.3 (the RTL of commit 2f25ede, the flow of commit 1a0261b) puts
+the clip-status bits (IRQ_STATUS bits 5 and 6) and the register-reset fix of
+the register port (design review D1) into the RTL, and is a new layout run.
+It is **not signed off**.
 
-`signoff run signoff/uakari_rpn.toml --release` on rel6's database gave
-SIGNOFF PASS with 29 checks passed. Of the own scripts, check-floorplan-final,
-scan-shift, scan-selftest, reset-check, reset-selftest, check-cells and
-clock-selftest passed and report-clock failed. ir-maps was still running, and
-check-views, views-selftest, mode-selftest, eco-report and eco-selftest had
-not started, when these figures were committed, so they are not judged for
-rel6.
+Run rel7 built it from a clean clone of 2f25ede, with the clk leaf balance
+added to the ECO stage before that stage ran (commit 409d0c4), and ran
+`make signoff SIGNOFF_FLAGS=--record` on it (record Release run rel7).
+The sign-off command ended in **SIGNOFF FAIL** (27 checks passed; failed: electrical; frozen, antenna, rebuilt, levels, faults and record not applicable). The electrical failure is 17 input pins of one
+84-load net in u_dma_in at 334 ps against the 320 ps that the FF libraries
+allow every pin by default, in each mode at FF. The ECO stage had repaired
+slew only at SS, where most pins may reach 4 ns. Of the own scripts, 13 passed, and eco-report failed on the same 17 pins at FF.
+
+Run rel8 (commit 1a0261b) took rel7's build folder up to fill and ran the
+ECO stage again with slew and capacitance repaired at FF as well, which
+buffered that net. A partial sign-off of rel8's database passed electrical
+(25 of 25), slack (72 of 72) and the other checks that had ended when this
+was written (record Release run rel7, Run rel8). power and ir were still
+running. bench, coverage, mutants and rtl do not depend on the ECO stage.
+crossings, gatesim, drc and the own scripts have not run on rel8, so the
+block is not signed off.
+
+Release 1.2 is commit f9b7ae7 (run rel6), not signed off because
+report-clock read a clk skew of 82.9 ps. Release 1.1 was commit 10fbb55 (run
+rel4), and release 1.0 commit 97c9b75 (run rel3).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| target cycles (one full-size target) | at most 1,562,500 | 1,246,451 | rel6, sign-off `bench` |
-| cells of the synthesized netlist | planned 50,000, ceiling 100,000 | 81,649 | rel6, sign-off `size` and `record` |
-| setup, all modes and corners | met | met, worst +8.0 ps (func and bist at SS) | rel6, sign-off `slack` |
-| hold, all modes and corners | met | met, worst +7.5 ps (every mode at FF) | rel6, sign-off `slack` |
-| outline | 1.5:1, 54% utilization | die 282.096 x 187.920 um (1.501:1), 54.00% at the floorplan | rel6, `check-floorplan-final` |
-| scan chains | 16, four a phase, within 2% | 16 chains of 705 to 710 flops, 0.71% apart, four a phase; the shift simulation of the routed netlist passed | rel6, `check-cells`, `scan-shift` |
-| SLVT share | at most 28% of cells | 1.02% (827 of 81,354) | rel6, `check-cells` |
-| insertion delay at SS | 350 ps on clk, 420 ps on reg_clk | clk 329.1 ps, reg_clk 294.8 ps (FF: 228.0 and 184.6 ps) | rel6, `report-clock` |
-| skew at SS | 80 ps | **clk 82.9 ps (miss)**, reg_clk 3.3 ps (FF: 68.4 and 3.4 ps); sign-off `clocks` passed with 76.2 ps | rel6 |
-| static IR drop | 3% at 1.25 times load (2.4% at the workload) | sign-off at the workload: VDD 1.56%, VSS 1.44%; own maps of rel6 not finished (rel4's, at 1.25 times the simulated load: func 1.85/1.68%, shift 0.84/0.73%, capture 0.82/0.72%, bist 1.46/2.16%) | rel6, sign-off `ir`; rel4, `ir-maps` ([maps](runs/images/ir_rel4)) |
-| slew, capacitance, port buffers | none over | none | rel6, sign-off `electrical` |
-| routing and DRC | clean | no global-route overflow, no routing marker; drc 0 markers of 258 rules | rel6, sign-off `routing` and `drc` |
-| cell area | (for the IR figures) | 11,366 um2 | rel6, sign-off `record` |
-| power at the workload | (for the IR figures) | 39.6 mW | rel6, sign-off `power` |
-| RTL against netlist | proved | equiv passed; rtl proved 11,332 of 11,332 registers, 125 outputs and 1,942 macro inputs | rel6, sign-off `equiv` and `rtl` |
-| gate-level bench, BIST | every run passes | every run of the 12 tests passed on both netlists from four starts, BIST with its injected faults among them | rel6, sign-off `gatesim` (24 of 24 items) |
+| target cycles (one full-size target) | at most 1,562,500 | 1,246,451 | rel7, sign-off `bench` |
+| cells of the synthesized netlist | planned 50,000, ceiling 100,000 | 81,393 | rel7, sign-off `size` and `record` |
+| setup, all modes and corners | met | met, worst +13.7 ps (func and bist at SS) | rel7, sign-off `slack` |
+| hold, all modes and corners | met | met, worst +3.3 ps (every mode at FF) | rel7, sign-off `slack` |
+| outline | 1.5:1, 54% utilization | die 282.096 x 187.920 um (1.501:1), 54% at the floorplan | rel7, `check-floorplan-final` |
+| scan chains | 16, four a phase, within 2% | 16 chains of 706 to 710 flops, 0.56% apart, four a phase; the shift simulation of the routed netlist passed | rel7, `check-cells`, `scan-shift` |
+| SLVT share | at most 28% of cells | 0.90% (738 of 81,920) | rel7, `check-cells` |
+| insertion delay at SS | 350 ps on clk, 420 ps on reg_clk | clk 328.6 ps, reg_clk 315.6 ps (FF: 233.5 and 203.6 ps) | rel7, `report-clock` |
+| skew at SS | 80 ps | clk 74.0 ps, reg_clk 8.0 ps (FF: 68.1 and 6.7 ps); sign-off `clocks` passed | rel7, `report-clock` |
+| static IR drop | 3% at 1.25 times load (2.4% at the workload) | sign-off at the workload: VDD 1.35%, VSS 1.50%; own maps at 1.25 times the simulated load: func 1.47/1.70%, shift 0.84/0.73%, capture 0.83/0.72%, bist 1.47/2.06% (VDD/VSS, [maps](runs/images/ir_rel7)) | rel7, sign-off `ir` and `ir-maps` |
+| slew, capacitance, port buffers | none over | **17 pins at FF over 320 ps (334 ps)** in rel7; none in rel8 | rel7 and rel8, sign-off `electrical` |
+| routing and DRC | clean | no global-route overflow, no routing marker; drc 0 markers in the judged rules | rel7, sign-off `routing` and `drc` |
+| cell area | (for the IR figures) | 11,374 um2 | rel7, sign-off `record` |
+| power at the workload | (for the IR figures) | 39.4 mW | rel7, sign-off `power` |
+| RTL against netlist | proved | equiv passed; rtl passed (6 of 6 items, 973 s) | rel7, sign-off `equiv` and `rtl` |
+| gate-level bench, BIST | every run passes | every run of the 12 tests passed on both netlists from four starts, BIST with its injected faults and the held-request sweep among them (24 of 24 items) | rel7, sign-off `gatesim` |
 
 `runs/signoff.csv` is written by `make signoff SIGNOFF_FLAGS=--record` and
-holds the figures of run rel6 (record Release run rel6).
+holds the figures of run rel7 (record Release run rel7).
 
 ### RTL freeze
 
@@ -102,7 +112,7 @@ at commit b1d1eb0 (`make clip-eco` and `make clip-check` there) and are not
 part of this build or of CI, because the clip bits are in the RTL from commit
 2f25ede on and the layout is built with them.
 
-The own scripts that `make signoff` runs after the sign-off command cover
+The own scripts that `make signoff` runs beside the sign-off command cover
 what the command does not measure. Each has a target that shows it failing on
 a bad input (the `*-selftest` targets, and `check-selftest` in CI).
 
@@ -125,15 +135,25 @@ which repeats every bench run (the two BIST runs among them) on that netlist.
 
 These are the next work, in the order we expect to take them.
 
-- clk skew at SS is 82.9 ps against 80 ps in our `report-clock` (rel6). The
-  latest sink, u_dma_in/in_data_q[0], arrives 17 ps later than the latest of
-  rel4, whose skew read 64.3 ps on the same script. The cause in the tree has
-  not been traced yet, and no fix has been tried.
-- The clip-status ECO (IRQ_STATUS bits 5 and 6) has its specification,
-  review, RTL and bench patches, and its stage through the repair sessions
-  (record Clip-status ECO stage). It has not yet been routed, finished and
-  signed off on the release database, and `make signoff` does not yet run it.
-- The own scripts of rel6 from ir-maps on (record Release run rel6).
+- A full sign-off of rel8's database (or of a clean rebuild of 1a0261b), with gatesim, drc and every own script, is what stands between release 1.3 and a signed-off block. Until then the block is not signed off.
+- The clk leaf balance (plan, Clock trees) brought the skew from 85.5 to
+  74.0 ps at SS in rel7, short of its 66 ps aim, because the earliest leaves
+  reached RVT. The cause is in the tree: the builder balances each group
+  net on its own. Balancing the group trees against each other after the
+  tree is built would leave the ECO stage less to do.
+- Hold at FF is +3.3 ps in rel7, under the 8 ps that the ECO repair aims at
+  for the 4 to 6 ps that flat timing at the top may lose. The repair
+  sessions read +8.0 ps before the changed nets were routed.
+- The register-reset checks of the bench have two known gaps. ``irq`` is
+  seen high at a register reset only three times, all in reset_min, so a
+  register logic that takes the reset at E4 passes the held-request sweep
+  and is caught only by later parts of reset_min and by reset_reg. A read
+  handed over by E1 behind a response that the master holds is not held to
+  "answered by E2", which the interface states only when no earlier
+  response waits.
+- The bench's RTL runs take 38 to 43 s in all against the 40 s that its note
+  gives, depending on the load (sign-off `bench` runs of commits a4b3573 to
+  cb8f00b).
 - Five mutants survive the CI draw, three of the 30 and two of the 20. For
   each, no difference at the ports or registers was found, argued from the
   mutated netlist: the kernel-store collar's BIST write enable stuck at 1
@@ -142,7 +162,7 @@ These are the next work, in the order we expect to take them.
   start clears it), the line buffer's row-end flag with one write condition
   stuck (never held a second cycle), and an inverted March element bit in
   rpn_mbist (it acts only after the last March operation).
-- In rel6 the flow took 2 h 50 min from the checkout to the views, and the sign-off command 2 h 5 min (gatesim 7,299 s, drc 6,871 s, rtl 1,568 s), beside a second sign-off and other work.
+- In rel7 the flow took 2 h 25 min from the checkout to the views, with one restart before the ECO stage, and the sign-off command 2 h 18 min (gatesim ended 7,653 s, drc 7,946 s and mutants 8,270 s after its start), beside the own checks, the ECO stage of rel8 and other work.
 - In shift and capture no reg_clk is defined, because the register-clock
   flops run on scan_clk3 there. Sign-off's sdc check passes with the locked
   reg_clk entry binding nothing in those modes.
