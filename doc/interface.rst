@@ -232,7 +232,7 @@ A core reset drops a TLAST-error event that has not reached IRQ_STATUS, so a
 mismatched beat accepted within 32 clk cycles before edge F + 2 may or may not
 set its bit. After a register reset, a mismatched beat accepted before edge R
 is dropped, and one from R + 2 on sets its bit. At R and R + 1 the outcome is
-free. F and R are the first clk edges that sample the reset pin low and high.
+free. F and R are the edges defined in Resets at the ports.
 
 Result stream
 -------------
