@@ -195,13 +195,16 @@ gatesim and drc) gave:
     PASS  corners      17 of 17 items passed, 943 s
     PASS  routing      6 of 6 items passed, 1214 s
 
-lock, size, structure, design, grid, equiv, lvs, placement, macros,
-parasitics, constrained, clocks, exceptions and sdc passed too. power and
-ir were still running when this record was written, and report-clock,
-check-cells and check-floorplan-final were queued behind them. bench,
-coverage, mutants and rtl do not depend on the ECO stage. crossings, gatesim,
-drc and the other own scripts were not run on rel8, so rel8 is not signed
-off.
+It ended at 17:21 with::
+
+    SIGNOFF PARTIAL uakari_rpn (not signed off): 20 passed; not run: bench, coverage, mutants, gatesim, rtl, crossings, frozen, antenna, drc, rebuilt, levels, goals, faults, record
+
+Setup read +13.7 ps and hold +3.3 ps, power 39.4 mW and drop 1.35% and
+1.50%, all as in rel7, with 81,921 placed cells. report-clock (74.0 ps of clk
+skew at SS, 68.1 ps at FF), check-cells (chains 706 to 710 flops, SLVT
+0.90%) and check-floorplan-final passed on rel8's database. bench, coverage,
+mutants and rtl do not depend on the ECO stage. crossings, gatesim, drc and
+the other own scripts were not run on rel8, so rel8 is not signed off.
 
 What was not run
 ================

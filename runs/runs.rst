@@ -252,10 +252,10 @@ extracted. The SRAM views are typical only and carry a 10% derate.
      - :doc:`release_1_3`
    * - rel8
      - 1a0261b, rel7's build up to fill
-     - ECO stage with slew repair at FF, GDS, views; partial sign-off (electrical and slack passed, see the record); gatesim, drc and most own scripts not run
-     - met (sign-off slack, 72 of 72 items)
+     - ECO stage with slew repair at FF, GDS, views; partial sign-off SIGNOFF PARTIAL (20 passed, electrical among them); report-clock, check-cells and check-floorplan-final passed; crossings, gatesim, drc and the other own scripts not run
+     - +13.7 (sign-off, worst of every mode and corner)
      - 0
-     - met (sign-off slack)
+     - +3.3 (sign-off, worst of every mode and corner)
      - 0
      - 0 (router and ECO); drc not run
      - 

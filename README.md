@@ -34,12 +34,13 @@ slew only at SS, where most pins may reach 4 ns. Of the own scripts, 13 passed, 
 
 Run rel8 (commit 1a0261b) took rel7's build folder up to fill and ran the
 ECO stage again with slew and capacitance repaired at FF as well, which
-buffered that net. A partial sign-off of rel8's database passed electrical
-(25 of 25), slack (72 of 72) and the other checks that had ended when this
-was written (record Release run rel7, Run rel8). power and ir were still
-running. bench, coverage, mutants and rtl do not depend on the ECO stage.
-crossings, gatesim, drc and the own scripts have not run on rel8, so the
-block is not signed off.
+buffered that net. A partial sign-off of rel8's database ended in SIGNOFF
+PARTIAL with 20 checks passed, electrical (25 of 25) and slack (72 of 72)
+among them, setup +13.7 ps and hold +3.3 ps. report-clock, check-cells and
+check-floorplan-final passed on it (record Release run rel7, Run rel8).
+bench, coverage, mutants and rtl do not depend on the ECO stage. crossings,
+gatesim, drc and the other own scripts have not run on rel8, so the block is
+not signed off.
 
 Release 1.2 is commit f9b7ae7 (run rel6), not signed off because
 report-clock read a clk skew of 82.9 ps. Release 1.1 was commit 10fbb55 (run
