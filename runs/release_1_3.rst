@@ -202,9 +202,13 @@ It ended at 17:21 with::
 Setup read +13.7 ps and hold +3.3 ps, power 39.4 mW and drop 1.35% and
 1.50%, all as in rel7, with 81,921 placed cells. report-clock (74.0 ps of clk
 skew at SS, 68.1 ps at FF), check-cells (chains 706 to 710 flops, SLVT
-0.90%) and check-floorplan-final passed on rel8's database. bench, coverage,
-mutants and rtl do not depend on the ECO stage. crossings, gatesim, drc and
-the other own scripts were not run on rel8, so rel8 is not signed off.
+0.90%) and check-floorplan-final passed on rel8's database. After it,
+``--only crossings`` passed (8 of 8), and eco-report, scan-shift and
+reset-check passed. eco-report read hold +3.3 ps at FF, no slew or
+capacitance pin over in any mode or corner, and no new routing marker.
+bench, coverage, mutants and rtl do not depend on the ECO stage. gatesim,
+drc, ir-maps, check-views and the self-tests were not run on rel8, so rel8
+is not signed off.
 
 What was not run
 ================

@@ -252,7 +252,7 @@ extracted. The SRAM views are typical only and carry a 10% derate.
      - :doc:`release_1_3`
    * - rel8
      - 1a0261b, rel7's build up to fill
-     - ECO stage with slew repair at FF, GDS, views; partial sign-off SIGNOFF PARTIAL (20 passed, electrical among them); report-clock, check-cells and check-floorplan-final passed; crossings, gatesim, drc and the other own scripts not run
+     - ECO stage with slew repair at FF, GDS, views; partial sign-off SIGNOFF PARTIAL (20 passed, electrical among them) and crossings alone passed; report-clock, check-cells, check-floorplan-final, eco-report, scan-shift and reset-check passed; gatesim, drc, ir-maps, check-views and the self-tests not run
      - +13.7 (sign-off, worst of every mode and corner)
      - 0
      - +3.3 (sign-off, worst of every mode and corner)

@@ -36,11 +36,12 @@ Run rel8 (commit 1a0261b) took rel7's build folder up to fill and ran the
 ECO stage again with slew and capacitance repaired at FF as well, which
 buffered that net. A partial sign-off of rel8's database ended in SIGNOFF
 PARTIAL with 20 checks passed, electrical (25 of 25) and slack (72 of 72)
-among them, setup +13.7 ps and hold +3.3 ps. report-clock, check-cells and
-check-floorplan-final passed on it (record Release run rel7, Run rel8).
-bench, coverage, mutants and rtl do not depend on the ECO stage. crossings,
-gatesim, drc and the other own scripts have not run on rel8, so the block is
-not signed off.
+among them, setup +13.7 ps and hold +3.3 ps, and crossings passed in a run
+of its own. report-clock, check-cells, check-floorplan-final, eco-report (no
+slew pin over at FF, no new routing marker), scan-shift and reset-check
+passed on it (record Release run rel7, Run rel8). bench, coverage, mutants
+and rtl do not depend on the ECO stage. gatesim, drc, ir-maps, check-views
+and the self-tests have not run on rel8, so the block is not signed off.
 
 Release 1.2 is commit f9b7ae7 (run rel6), not signed off because
 report-clock read a clk skew of 82.9 ps. Release 1.1 was commit 10fbb55 (run
