@@ -599,9 +599,9 @@ say so.
      - The readys fall at the first reg_clk edge that sees the reset (E1),
        and the rest of the register logic takes it two reg_clk edges later
        (E3) from two reg_clk flops that follow it. A request handed over up
-       to E1 is answered by E2, and a START written while the reset is seen
-       is answered and dropped. Interface (Resets at the ports) and plan
-       (Resets) give the edges.
+       to E1 is answered by E2 unless an earlier response still waits, and a
+       START written while the reset is seen is answered and dropped.
+       Interface (Resets at the ports) and plan (Resets) give the edges.
      - reset_min run: read of ID and write to LIST_SLOT0 held valid from 5
        clk cycles before to 8 after the pin's fall, both alignments, reset
        alone and both resets (fails on the RTL before the change with "never

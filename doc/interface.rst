@@ -469,7 +469,7 @@ the synchronized core reset itself, so they are low after edge F + 1.
      - unchanged
      - low from edge E1 until the first reg_clk edge after the release, so no
        request is handed over while the register logic is in reset. A request
-       handed over up to E1 is served as without the reset
+       handed over up to E1 is answered
    * - csr_bvalid, csr_rvalid
      - unchanged
      - low from edge E3. A response that is not accepted by E3 is withdrawn
@@ -488,9 +488,9 @@ synchronized reset, which is F + 2 or F + 3. The readys fall at E1, and the regi
 logic takes the reset two reg_clk edges later, at E3 (F + 6 or F + 7): the
 registers return to their reset values, IRQ_STATUS and ``irq`` clear, and the
 channels return to idle. A read or write handed over at E1 or before is
-served as without the reset. Unless an earlier response is still waiting,
-its response rises by E2, and a master that accepts it at once does so by E3. A write takes effect at E2 at the latest,
-and E3 then clears it with the other registers. A write whose address was
+answered. Unless an earlier response is still waiting, its response rises by
+E2, and a master that accepts it at once does so by E3. A write takes effect
+at E2 at the latest, and E3 then clears it with the other registers. A write whose address was
 handed over by E1 but not its data, or the other way round, is dropped. Both
 resets together act the same way, with reg_clk at the full clk rate from the
 first reg_clk edge that sees both.

@@ -421,11 +421,12 @@ after which the register logic takes it.
        synchronized reset (E1) and stay low while it is asserted. The rest
        of the register logic takes the reset two reg_clk edges later (E3),
        from ``rst_seen_q``, two reg_clk flops that follow the synchronized
-       reset, so a request handed over up to E1 is answered by E2 and no
-       request is handed over at an edge at which the register logic is in
-       reset. A response not accepted by E3 is withdrawn. A running list goes
-       on, and a done event raised during the reset is dropped. A start that
-       the sequencer has not yet taken is cancelled.
+       reset, so a request handed over up to E1 is answered by E2 unless an
+       earlier response still waits, and no request is handed over at an
+       edge at which the register logic is in reset. A response not
+       accepted by E3 is withdrawn. A running list goes on, and a done event
+       raised during the reset is dropped. A start that the sequencer has not
+       yet taken is cancelled.
    * - both
      - Everything above. reg_clk runs at the full clk rate while both are
        asserted and resumes at half rate. reg_clk_phase is high in the first
