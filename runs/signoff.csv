@@ -12,7 +12,7 @@ uakari_rpn,max_delays_ns,5.7778
 uakari_rpn,multicycles,3
 uakari_rpn,period_ns,0.8889
 uakari_rpn,power_mw,39.4084
-uakari_rpn,setup_slack_ns,0.013658
+uakari_rpn,setup_slack_ns,0.013681
 uakari_rpn,synth_cells,81393
 uakari_rpn,timed_endpoints,111417
-uakari_rpn,wire_length_um,507106
+uakari_rpn,wire_length_um,507112
