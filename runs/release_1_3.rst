@@ -1,6 +1,6 @@
-=====================
-Release run rel7
-=====================
+===========
+Release 1.3
+===========
 
 Run rel7 builds release 1.3, the first layout with the clip-status bits and
 the register-reset fix of the register port (design review D1) in the RTL
@@ -206,12 +206,81 @@ skew at SS, 68.1 ps at FF), check-cells (chains 706 to 710 flops, SLVT
 ``--only crossings`` passed (8 of 8), and eco-report, scan-shift and
 reset-check passed. eco-report read hold +3.3 ps at FF, no slew or
 capacitance pin over in any mode or corner, and no new routing marker.
-bench, coverage, mutants and rtl do not depend on the ECO stage. gatesim,
-drc, ir-maps, check-views and the self-tests were not run on rel8, so rel8
-is not signed off.
+gatesim, drc, ir-maps, check-views and the self-tests were left to the
+full sign-off below.
+
+Sign-off of rel8
+================
+
+The full sign-off ran in a clean clone of dd9f681, whose flow files equal
+1a0261b's, with a copy of rel8's build folder. ``make signoff
+SIGNOFF_FLAGS=--record`` started at 18:50 UTC. Every stamp of the flow,
+the ECO stage's included, matched, so no stage was redone, and the same make wrote the views
+once, one corner a session, before the two lanes started at 18:56. The
+sign-off command ended at 21:10 with::
+
+    PASS  gatesim      24 of 24 items passed, 7630 s
+    PASS  drc          3 of 3 items passed, 7714 s
+    PASS  mutants      2 of 2 items passed, 8058 s
+    SIGNOFF PASS uakari_rpn: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+and the make a few seconds later with::
+
+    15 passed, 0 failed
+
+which counts the command's lane and the 14 own scripts. The electrical
+check that rel7 failed now reads::
+
+    pass slew/func/FF : 0 pins over; worst u_template_store/_4448_/B1 0.2856 ns (at most 0.32)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - rel7
+     - rel8
+   * - sign-off
+     - SIGNOFF FAIL (27 passed, electrical failed)
+     - SIGNOFF PASS (28 passed)
+   * - own scripts
+     - 13 of 14 (eco-report failed)
+     - 14 of 14
+   * - slew pins over at FF
+     - 17 (334 ps)
+     - 0 (worst 285.6 ps)
+   * - setup, hold
+     - +13.7 ps, +3.3 ps
+     - +13.7 ps, +3.3 ps
+   * - placed cells
+     - 81,920
+     - 81,921
+   * - clk skew at SS, FF (report-clock)
+     - 74.0 ps, 68.1 ps
+     - 74.0 ps, 68.1 ps
+   * - IR drop at the workload, VDD and VSS
+     - 1.35%, 1.50%
+     - 1.35%, 1.50%
+   * - worst own IR map (bist VSS at 1.25 times)
+     - 2.06%
+     - 2.06%
+   * - gatesim
+     - 24 of 24, 7,653 s
+     - 24 of 24, 7,630 s
+   * - drc
+     - 0 markers
+     - 0 markers
+
+rtl proved 11,346 of 11,346 registers and 125 of 125 outputs. The mutants
+check caught 27 of 30 and 18 of 20, with the same five survivors as before.
+check-views matched every model arc within 4.0 ps at SS, 3.4 ps at TT and
+3.8 ps at FF, against 5 ps, and the LEF to the database. The own IR maps
+gave the same figures as rel7's (runs/images/ir_rel8). The bench note reads
+"the runs took 61 s in all", over the 40 s aim, because the own lane ran
+beside it. The record renewed runs/signoff.csv, in which only the setup
+slack (+13.66 to +13.68 ps) and the wire length (507,106 to 507,112 um)
+moved.
 
 What was not run
 ================
 
-``signoff run --release`` was not run on rel7, since its sign-off failed.
-KG_CHANNELS = 3 was neither built nor simulated in this session.
+KG_CHANNELS = 3 was neither built nor simulated for this release.

@@ -251,12 +251,12 @@ extracted. The SRAM views are typical only and carry a 10% derate.
      - 11,374
      - :doc:`release_1_3`
    * - rel8
-     - 1a0261b, rel7's build up to fill
-     - ECO stage with slew repair at FF, GDS, views; partial sign-off SIGNOFF PARTIAL (20 passed, electrical among them) and crossings alone passed; report-clock, check-cells, check-floorplan-final, eco-report, scan-shift and reset-check passed; gatesim, drc, ir-maps, check-views and the self-tests not run
+     - 1a0261b, rel7's build up to fill; full sign-off at dd9f681 (release 1.3)
+     - ECO stage with slew repair at FF, GDS, views; full sign-off SIGNOFF PASS (28 passed) and all 14 own scripts passed
      - +13.7 (sign-off, worst of every mode and corner)
      - 0
      - +3.3 (sign-off, worst of every mode and corner)
      - 0
-     - 0 (router and ECO); drc not run
-     - 
+     - 0 (router and ECO); drc 0 markers (deck, 111 windows)
+     - 11,374
      - :doc:`release_1_3`

@@ -9,7 +9,7 @@ as 16-bit scores and box offsets on a 64-bit AXI4-Stream. The block is flat,
 in ASAP7 at 1.125 GHz, with 14 SRAM macros, and is tested with four-phase
 staggered scan shift and memory BIST.
 
-![Routed layout of run rel7, cell density (make doc-image-routed)](doc/images/routed.png)
+![Routed layout of run rel8, cell density (make doc-image-routed)](doc/images/routed.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the signals between units in
@@ -19,55 +19,40 @@ in [doc/interface.rst](doc/interface.rst), the signals between units in
 
 ## Status
 
-Release 1.3 (the RTL of commit 2f25ede, the flow of commit 1a0261b) puts
-the clip-status bits (IRQ_STATUS bits 5 and 6) and the register-reset fix of
-the register port (design review D1) into the RTL, and is a new layout run.
-It is **not signed off**.
+Release 1.3 is the RTL of commit 2f25ede with the flow of commit 1a0261b,
+built as run rel8. It puts the clip-status bits (IRQ_STATUS bits 5 and 6)
+and the register-reset fix of the register port (design review D1) into the
+RTL. It is **signed off**: `make signoff SIGNOFF_FLAGS=--record` on rel8's
+database ended in SIGNOFF PASS (28 checks passed; frozen, antenna, rebuilt,
+levels, faults and record not applicable), and all 14 own scripts passed
+beside it (record Release 1.3, Sign-off of rel8). The figures below are from
+that run.
 
-Run rel7 built it from a clean clone of 2f25ede, with the clk leaf balance
-added to the ECO stage before that stage ran (commit 409d0c4), and ran
-`make signoff SIGNOFF_FLAGS=--record` on it (record Release run rel7).
-The sign-off command ended in **SIGNOFF FAIL** (27 checks passed; failed: electrical; frozen, antenna, rebuilt, levels, faults and record not applicable). The electrical failure is 17 input pins of one
-84-load net in u_dma_in at 334 ps against the 320 ps that the FF libraries
-allow every pin by default, in each mode at FF. The ECO stage had repaired
-slew only at SS, where most pins may reach 4 ns. Of the own scripts, 13 passed, and eco-report failed on the same 17 pins at FF.
-
-Run rel8 (commit 1a0261b) took rel7's build folder up to fill and ran the
-ECO stage again with slew and capacitance repaired at FF as well, which
-buffered that net. A partial sign-off of rel8's database ended in SIGNOFF
-PARTIAL with 20 checks passed, electrical (25 of 25) and slack (72 of 72)
-among them, setup +13.7 ps and hold +3.3 ps, and crossings passed in a run
-of its own. report-clock, check-cells, check-floorplan-final, eco-report (no
-slew pin over at FF, no new routing marker), scan-shift and reset-check
-passed on it (record Release run rel7, Run rel8). bench, coverage, mutants
-and rtl do not depend on the ECO stage. gatesim, drc, ir-maps, check-views
-and the self-tests have not run on rel8, so the block is not signed off.
-
-Release 1.2 is commit f9b7ae7 (run rel6), not signed off because
-report-clock read a clk skew of 82.9 ps. Release 1.1 was commit 10fbb55 (run
-rel4), and release 1.0 commit 97c9b75 (run rel3).
+Release 1.2 is commit f9b7ae7 (run rel6), release 1.1 commit 10fbb55 (run
+rel4) and release 1.0 commit 97c9b75 (run rel3). None of them was signed off.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| target cycles (one full-size target) | at most 1,562,500 | 1,246,451 | rel7, sign-off `bench` |
-| cells of the synthesized netlist | planned 50,000, ceiling 100,000 | 81,393 | rel7, sign-off `size` and `record` |
-| setup, all modes and corners | met | met, worst +13.7 ps (func and bist at SS) | rel7, sign-off `slack` |
-| hold, all modes and corners | met | met, worst +3.3 ps (every mode at FF) | rel7, sign-off `slack` |
-| outline | 1.5:1, 54% utilization | die 282.096 x 187.920 um (1.501:1), 54% at the floorplan | rel7, `check-floorplan-final` |
-| scan chains | 16, four a phase, within 2% | 16 chains of 706 to 710 flops, 0.56% apart, four a phase; the shift simulation of the routed netlist passed | rel7, `check-cells`, `scan-shift` |
-| SLVT share | at most 28% of cells | 0.90% (738 of 81,920) | rel7, `check-cells` |
-| insertion delay at SS | 350 ps on clk, 420 ps on reg_clk | clk 328.6 ps, reg_clk 315.6 ps (FF: 233.5 and 203.6 ps) | rel7, `report-clock` |
-| skew at SS | 80 ps | clk 74.0 ps, reg_clk 8.0 ps (FF: 68.1 and 6.7 ps); sign-off `clocks` passed | rel7, `report-clock` |
-| static IR drop | 3% at 1.25 times load (2.4% at the workload) | sign-off at the workload: VDD 1.35%, VSS 1.50%; own maps at 1.25 times the simulated load: func 1.47/1.70%, shift 0.84/0.73%, capture 0.83/0.72%, bist 1.47/2.06% (VDD/VSS, [maps](runs/images/ir_rel7)) | rel7, sign-off `ir` and `ir-maps` |
-| slew, capacitance, port buffers | none over | **17 pins at FF over 320 ps (334 ps)** in rel7; none in rel8 | rel7 and rel8, sign-off `electrical` |
-| routing and DRC | clean | no global-route overflow, no routing marker; drc 0 markers in the judged rules | rel7, sign-off `routing` and `drc` |
-| cell area | (for the IR figures) | 11,374 um2 | rel7, sign-off `record` |
-| power at the workload | (for the IR figures) | 39.4 mW | rel7, sign-off `power` |
-| RTL against netlist | proved | equiv passed; rtl passed (6 of 6 items, 973 s) | rel7, sign-off `equiv` and `rtl` |
-| gate-level bench, BIST | every run passes | every run of the 12 tests passed on both netlists from four starts, BIST with its injected faults and the held-request sweep among them (24 of 24 items) | rel7, sign-off `gatesim` |
+| target cycles (one full-size target) | at most 1,562,500 | 1,246,451 | rel8, sign-off `bench` |
+| cells of the synthesized netlist | planned 50,000, ceiling 100,000 | 81,393 | rel8, sign-off `size` and `record` |
+| setup, all modes and corners | met | met, worst +13.7 ps (func and bist at SS) | rel8, sign-off `slack` |
+| hold, all modes and corners | met | met, worst +3.3 ps (every mode at FF) | rel8, sign-off `slack` |
+| outline | 1.5:1, 54% utilization | die 282.096 x 187.920 um (1.501:1), 53.9% at the floorplan | rel8, `check-floorplan-final` |
+| scan chains | 16, four a phase, within 2% | 16 chains of 706 to 710 flops, 0.57% apart, four a phase; the shift simulation of the routed netlist passed | rel8, `check-cells`, `scan-shift` |
+| SLVT share | at most 28% of cells | 0.90% (738 of 81,921) | rel8, `check-cells` |
+| insertion delay at SS | 350 ps on clk, 420 ps on reg_clk | clk 328.6 ps, reg_clk 315.6 ps (FF: 233.5 and 203.6 ps) | rel8, `report-clock` |
+| skew at SS | 80 ps | clk 74.0 ps, reg_clk 8.0 ps (FF: 68.1 and 6.7 ps); sign-off `clocks` passed | rel8, `report-clock` |
+| static IR drop | 3% at 1.25 times load (2.4% at the workload) | sign-off at the workload: VDD 1.35%, VSS 1.50%; own maps at 1.25 times the simulated load: func 1.47/1.70%, shift 0.84/0.73%, capture 0.83/0.72%, bist 1.47/2.06% (VDD/VSS, [maps](runs/images/ir_rel8)) | rel8, sign-off `ir` and `ir-maps` |
+| slew, capacitance, port buffers | none over | none over; worst slew 285.6 ps at FF against 320 ps, worst load 19.8 fF against 23.0 fF | rel8, sign-off `electrical` |
+| routing and DRC | clean | no global-route overflow, no routing marker; drc 0 markers in the judged rules | rel8, sign-off `routing` and `drc` |
+| cell area | (for the IR figures) | 11,374 um2 | rel8, sign-off `record` |
+| power at the workload | (for the IR figures) | 39.4 mW | rel8, sign-off `power` |
+| RTL against netlist | proved | equiv passed; rtl proved 11,346 of 11,346 registers and 125 of 125 outputs | rel8, sign-off `equiv` and `rtl` |
+| gate-level bench, BIST | every run passes | every run of the 12 tests passed on both netlists from four starts, BIST with its injected faults and the held-request sweep among them (24 of 24 items) | rel8, sign-off `gatesim` |
+| hand-off views | match the block | every model arc within 5 ps of the routed block at SS, TT and FF; LEF agrees with the database | rel8, `check-views` |
 
 `runs/signoff.csv` is written by `make signoff SIGNOFF_FLAGS=--record` and
-holds the figures of run rel7 (record Release run rel7).
+holds the figures of rel8's sign-off.
 
 ### RTL freeze
 
@@ -105,7 +90,10 @@ Icarus Verilog, and Python 3 with numpy. The ASAP7 kit comes with the flow.
 | `make chain-map` | copies the flow's chain-to-phase map to `doc/scan_chains.csv` |
 
 `build/` is not committed. Each stage is redone when the content of its inputs
-changes.
+changes. On this machine the flow takes about 2 h 25 min from a clean
+checkout to the views (rel7), and the sign-off command about 2 h 15 min
+beside the own scripts, most of it in gatesim, drc and mutants (rel8's
+sign-off).
 
 The clip-status ECO of release 1.2's routed database stays in the tree:
 `eco/clip_*.tcl`, `eco/clip_status.mk`, `eco/clip_status.json`, the two
@@ -137,13 +125,12 @@ which repeats every bench run (the two BIST runs among them) on that netlist.
 
 These are the next work, in the order we expect to take them.
 
-- A full sign-off of rel8's database (or of a clean rebuild of 1a0261b), with gatesim, drc and every own script, is what stands between release 1.3 and a signed-off block. Until then the block is not signed off.
-- The clk leaf balance (plan, Clock trees) brought the skew from 85.5 to
-  74.0 ps at SS in rel7, short of its 66 ps aim, because the earliest leaves
-  reached RVT. The cause is in the tree: the builder balances each group
+- The clk skew is 74.0 ps at SS in rel8 after the leaf balance of the ECO
+  stage (plan, Clock trees), short of its 66 ps aim, because the earliest
+  leaves reached RVT. The cause is in the tree: the builder balances each group
   net on its own. Balancing the group trees against each other after the
   tree is built would leave the ECO stage less to do.
-- Hold at FF is +3.3 ps in rel7, under the 8 ps that the ECO repair aims at
+- Hold at FF is +3.3 ps in rel8, under the 8 ps that the ECO repair aims at
   for the 4 to 6 ps that flat timing at the top may lose. The repair
   sessions read +8.0 ps before the changed nets were routed.
 - The register-reset checks of the bench have two known gaps. ``irq`` is
@@ -153,9 +140,9 @@ These are the next work, in the order we expect to take them.
   handed over by E1 behind a response that the master holds is not held to
   "answered by E2", which the interface states only when no earlier
   response waits.
-- The bench's RTL runs take 38 to 43 s in all against the 40 s that its note
-  gives, depending on the load (sign-off `bench` runs of commits a4b3573 to
-  cb8f00b).
+- The bench's RTL runs take 38 to 61 s in all against the 40 s that its note
+  gives, depending on the load: 61 s in rel8's sign-off, beside the own
+  scripts.
 - Five mutants survive the CI draw, three of the 30 and two of the 20. For
   each, no difference at the ports or registers was found, argued from the
   mutated netlist: the kernel-store collar's BIST write enable stuck at 1
@@ -164,7 +151,6 @@ These are the next work, in the order we expect to take them.
   start clears it), the line buffer's row-end flag with one write condition
   stuck (never held a second cycle), and an inverted March element bit in
   rpn_mbist (it acts only after the last March operation).
-- In rel7 the flow took 2 h 25 min from the checkout to the views, with one restart before the ECO stage, and the sign-off command 2 h 18 min (gatesim ended 7,653 s, drc 7,946 s and mutants 8,270 s after its start), beside the own checks, the ECO stage of rel8 and other work.
 - In shift and capture no reg_clk is defined, because the register-clock
   flops run on scan_clk3 there. Sign-off's sdc check passes with the locked
   reg_clk entry binding nothing in those modes.
