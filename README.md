@@ -151,6 +151,8 @@ These are the next work, in the order we expect to take them.
   start clears it), the line buffer's row-end flag with one write condition
   stuck (never held a second cycle), and an inverted March element bit in
   rpn_mbist (it acts only after the last March operation).
+- KG_CHANNELS = 3, the other accepted size, has not been built or
+  simulated since the first synthesis.
 - In shift and capture no reg_clk is defined, because the register-clock
   flops run on scan_clk3 there. Sign-off's sdc check passes with the locked
   reg_clk entry binding nothing in those modes.
