@@ -280,6 +280,19 @@ beside it. The record renewed runs/signoff.csv, in which only the setup
 slack (+13.66 to +13.68 ps) and the wire length (507,106 to 507,112 um)
 moved.
 
+Release run
+-----------
+
+``signoff run signoff/uakari_rpn.toml -j 4 --release`` then ran on the same
+database in its own output folder, at commit 90dbaef, which carries the
+renewed runs/signoff.csv. It started at 21:13 and ended at 23:14 with::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS uakari_rpn: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every other check gave the same result as in the run before it. The own
+scripts were not run again for it.
+
 What was not run
 ================
 

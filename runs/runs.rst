@@ -252,7 +252,7 @@ extracted. The SRAM views are typical only and carry a 10% derate.
      - :doc:`release_1_3`
    * - rel8
      - 1a0261b, rel7's build up to fill; full sign-off at dd9f681 (release 1.3)
-     - ECO stage with slew repair at FF, GDS, views; full sign-off SIGNOFF PASS (28 passed) and all 14 own scripts passed
+     - ECO stage with slew repair at FF, GDS, views; full sign-off SIGNOFF PASS (28 passed) and all 14 own scripts passed; ``signoff run --release`` SIGNOFF PASS (29 passed, record among them)
      - +13.7 (sign-off, worst of every mode and corner)
      - 0
      - +3.3 (sign-off, worst of every mode and corner)

@@ -25,8 +25,10 @@ and the register-reset fix of the register port (design review D1) into the
 RTL. It is **signed off**: `make signoff SIGNOFF_FLAGS=--record` on rel8's
 database ended in SIGNOFF PASS (28 checks passed; frozen, antenna, rebuilt,
 levels, faults and record not applicable), and all 14 own scripts passed
-beside it (record Release 1.3, Sign-off of rel8). The figures below are from
-that run.
+beside it. `signoff run --release` on the same database, at commit 90dbaef
+with the renewed `runs/signoff.csv`, then ended in SIGNOFF PASS with 29
+checks, record among them (record Release 1.3, Sign-off of rel8). The
+figures below are from the first of these runs.
 
 Release 1.2 is commit f9b7ae7 (run rel6), release 1.1 commit 10fbb55 (run
 rel4) and release 1.0 commit 97c9b75 (run rel3). None of them was signed off.
